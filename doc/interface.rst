@@ -3,8 +3,8 @@ Shofar-SMD interface
 
 This document gives everything that can be seen at the ports and through the
 ring registers of ``shofar_smd``. A testbench and a reference model can be
-written from it alone. Behaviour inside the block is described in
-``doc/specification.rst``.
+written from it alone. Behaviour inside the block is described in the
+Shofar-SMD specification.
 
 All streams follow AXI4-Stream: a beat transfers on a rising edge of its clock
 when ``tvalid`` and ``tready`` are both high, a source never withdraws or
@@ -251,7 +251,9 @@ bits       field         meaning
 The data word is the write data in a write request and the read data in a read
 response, and 0 otherwise.
 
-A request whose destination equals ``ring_node_id`` is taken by this node. A
+A request whose destination equals ``ring_node_id`` is taken by this node, and a
+response whose destination equals ``ring_node_id`` is removed from the ring,
+since this node sends no requests of its own. A
 response goes back with the request's source as destination, ``ring_node_id``
 as source, the request's address, and kind 2 or 3. Every other packet is
 forwarded unchanged to ``ring_out``, two ``ring_clk`` cycles after it arrived,
@@ -339,15 +341,21 @@ after a core reset starts a bucket. A ``stage_out`` burst cut by a core
 reset is not finished.
 
 A ring reset alone clears the ring node: its forwarding stages, its waiting
-responses and its pending request. Sorting and binning carry on. A request
-that was being served may or may not have taken effect and gets no response.
+responses and its pending request. ``ring_out_valid`` is low while the ring
+is in reset, and packets that arrive meanwhile are lost. Sorting and binning
+carry on. A request that was being served may or may not have taken effect
+and gets no response.
 
-The first cycle after either reset is released is an ordinary cycle: a
-beat offered then on a port whose ready is high is accepted.
+Inside the block each reset ends on the second rising edge of its own clock
+after the reset input rises. A source may offer a beat, or a ring packet,
+from the first cycle after the reset input rises. A beat is accepted once,
+on the first edge at which its port's ready is high, and never lost; a ring
+request that arrives before the ring reset has ended inside the block is
+lost, and one that arrives after it is served.
 
 Test ports
 ----------
 
 With ``test_mode`` low, ``scan_enable`` must be low and ``scan_out`` has no
 meaning.
-Scan operation is described in ``doc/specification.rst``.
+Scan operation is described in the Shofar-SMD specification, section Scan.
