@@ -1,4 +1,4 @@
-include = ["signoff/shofar_smd.limits.toml", "signoff/load_$load.toml"]
+include = ["signoff/shofar_smd.limits.toml", "signoff/load_$load.toml", "signoff/bumps.toml"]
 name = "shofar_smd-$load"
 design = "design.json"
 
