@@ -11,7 +11,9 @@
     "rtl/channel_pipe.sv",
     "rtl/ring_node.sv",
     "rtl/control_registers.sv",
+    "rtl/event_counter.sv",
     "rtl/memory_bist.sv",
+    "rtl/march_sequencer.sv",
     "rtl/binner.sv",
     "rtl/record_ingest.sv",
     "rtl/bucket_map.sv",
@@ -24,6 +26,7 @@
     "rtl/leaf_fetch.sv",
     "rtl/merge_tree.sv",
     "rtl/merge_node.sv",
+    "rtl/record_fifo.sv",
     "rtl/sort_writeback.sv",
     "rtl/sram_sort.sv",
     "rtl/duplicate_mark.sv",
@@ -74,7 +77,18 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=backpressure",
+      "+test=bucket_sizes",
+      "+test=flush",
+      "+test=duplicates",
+      "+test=core_reset",
+      "+test=ring_reset",
+      "+test=ring_handshake",
+      "+test=registers",
+      "+test=bist",
+      "+test=shift_load",
+      "+test=random +seed=3"
     ]
   },
   "spec": "doc/specification.rst",

@@ -307,18 +307,21 @@ address  name             type  contents
 0x40+i   ``SPLIT[i]``     RW    split point i, i = 0 to 62
 =======  ===============  ====  ============================================
 
-Counters wrap at 2^32 and clear on a core reset. A write to ``CONTROL`` with
-several bits set does each of them. The block is idle (``STATUS[0]``) when
+Counters wrap at 2^32 and clear on a core reset. A write to ``CONTROL`` is
+taken whole or refused whole. With several bits set it does each of them,
+except that a BIST start together with a flush or a clear is REFUSED. A
+refused write does nothing, bit 3 included. The block is idle (``STATUS[0]``) when
 no record is staged or in flight, no bucket is held in a sort buffer, the
 duplicate marker is empty and neither ``record_in_tvalid`` nor
 ``bucket_in_tvalid`` is high.
 
-A BIST start is REFUSED unless the block is idle. While BIST runs,
-``record_in_tready`` and ``bucket_in_tready`` are low, flush and clear
-commands are REFUSED, and ``BIST_RESULT`` shows the previous result. BIST
-runs March C- on all twelve SRAMs and then sets ``BIST_RESULT[16]``. It
-leaves the staging and sort contents undefined, so a core reset must follow
-before new traffic.
+A BIST start is REFUSED unless the block is idle, and the block is not idle
+while BIST runs. From a BIST start until the next core reset,
+``record_in_tready`` and ``bucket_in_tready`` stay low. While BIST runs,
+flush and clear commands are REFUSED and ``BIST_RESULT`` shows the previous
+result. BIST runs March C- on all twelve SRAMs and then sets
+``BIST_RESULT[16]``. It leaves the staging and sort contents undefined, so a
+core reset must follow before new traffic.
 
 Resets
 ------
@@ -340,18 +343,25 @@ The ``bucket_in`` source must be reset with the core, so that the first beat
 after a core reset starts a bucket. A ``stage_out`` burst cut by a core
 reset is not finished.
 
-A ring reset alone clears the ring node: its forwarding stages, its waiting
-responses and its pending request. ``ring_out_valid`` is low while the ring
-is in reset, and packets that arrive meanwhile are lost. Sorting and binning
-carry on. A request that was being served may or may not have taken effect
-and gets no response.
+A ring reset alone clears the ring node's waiting responses and its pending
+request. The forwarding stages have no reset and keep forwarding through it.
+Sorting and binning carry on. A request that was being served may or may not
+have taken effect and gets no response. A request that arrives while
+``ring_rst_n`` is low is dropped without a response.
+
+The ring side learns of a core reset through a synchronizer, so the
+CORE_RESET answers begin two to three ``ring_clk`` edges after
+``core_rst_n`` falls and end four edges after it rises. A response that
+leaves within that window around a core reset may carry either OK or
+CORE_RESET. After a core reset the core side takes no request until the
+ring side has seen the reset end and the request is low, so no request is
+ever run twice.
 
 Inside the block each reset ends on the second rising edge of its own clock
 after the reset input rises. A source may offer a beat, or a ring packet,
 from the first cycle after the reset input rises. A beat is accepted once,
-on the first edge at which its port's ready is high, and never lost; a ring
-request that arrives before the ring reset has ended inside the block is
-lost, and one that arrives after it is served.
+on the first edge at which its port's ready is high, and never lost, and a
+ring request that arrives in that first cycle is served.
 
 Test ports
 ----------

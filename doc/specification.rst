@@ -220,8 +220,8 @@ reset alone    cleared                              keeps running
 core           staged records, held buckets,        pass-through, ring forwarding, ring
                duplicate table, split points,       answers with CORE_RESET
                counters, BIST result
-ring           forwarding stages, waiting           binning, sorting, duplicate marking,
-               responses, pending request           pass-through
+ring           waiting responses, pending           binning, sorting, duplicate marking,
+               request                              pass-through, ring forwarding
 =============  ===================================  =====================================
 
 The port behaviour during and after each reset is given in *Shofar-SMD
@@ -233,9 +233,10 @@ interface*, section Resets. The mechanisms behind it are these:
   length, even 1 ns between two ring edges, is seen by the ring side for at
   least one ring cycle.
 * When that flag sets, the ring side drops a pending request and answers it
-  with CORE_RESET. After its own reset the core side takes no request until it
-  has seen the request low, so a request that straddled the reset is never
-  replayed.
+  with CORE_RESET. After its own reset the core side takes no request until
+  the ring side's flag has risen and fallen again and the request is low, so
+  a request that straddled the reset is never replayed, even after a 1 ns
+  reset that the core side alone might miss.
 * After a core reset the duplicate marker sweeps the 128 sets clear and
   holds its input until the sweep ends. The valid bits are random at power-up,
   and stale entries would otherwise mark a re-sent job as its own duplicates.
