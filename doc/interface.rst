@@ -157,8 +157,8 @@ lower record of a beat comes first. A record counts only when all 16 of its
 ``tkeep`` bits are set. A record with some but not all of its bits set is
 discarded, and so is a record with none set. A beat can therefore carry two,
 one or no records, anywhere in the bucket, and the kept records are packed
-together in arrival order. A bucket whose only beat keeps nothing is an empty
-bucket.
+together in arrival order. A bucket in which no beat keeps a record is an
+empty bucket.
 
 A bucket of up to 512 records is sorted by ``key``, ascending. Records with
 equal keys leave in the order in which they arrived, so the sort is stable.
@@ -169,8 +169,9 @@ Buckets leave ``sorted_out`` in the order in which they were loaded.
 ``sorted_out`` carries every record of a bucket once, with ``tlast`` on the
 last record. An empty bucket produces no beat on ``sorted_out``.
 
-The block holds two sort buffers. While one bucket sorts, the next can load,
-and ``bucket_in_tready`` is low while both buffers are in use. Every bucket
+The block holds two sort buffers. The next bucket loads into the free buffer
+while the last merge pass of the bucket before it streams out, and
+``bucket_in_tready`` is low during the earlier passes. Every bucket
 takes the same number of merge passes, ``ceil(log_K 512)`` where ``K`` is the
 number of merge ways in the ``PARAMS`` register. With every output ready, a
 stream of full buckets leaves at no more than 538 cycles per pass, which is
