@@ -20,6 +20,7 @@
     "rtl/bucket_stage.sv",
     "rtl/stage_output.sv",
     "rtl/sram_stage.sv",
+    "rtl/stage_datapath.sv",
     "rtl/sort_engine.sv",
     "rtl/bucket_load.sv",
     "rtl/sort_control.sv",
