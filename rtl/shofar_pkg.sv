@@ -19,7 +19,7 @@ package shofar_pkg;
 
   // sorting
   localparam int BUCKET_RECORDS = 512;
-  localparam int MERGE_WAYS = 8;
+  localparam int MERGE_WAYS = 4;
 
   // duplicate table
   localparam int TABLE_SETS = 128;
