@@ -145,11 +145,31 @@ Sizing
 ------
 
 The number of merge ways ``K`` is the block's sizing parameter. It can be 4 to
-8, and ``PARAMS[3:0]`` reports it. The plan is ``K = 8``, which we estimate at
-about 49,000 placed cells (about 14,000 flops and 35,000 other cells, some
-8,000 um2 of cell area). The first synthesis sets ``K``. We choose the value
-whose placed cell count is nearest 49,000, and record the measured count, the
-chosen ``K`` and the run that measured them in this section.
+8, and ``PARAMS[3:0]`` reports it. The plan assumed ``K = 8`` at about 49,000
+placed cells (about 14,000 flops and 35,000 other cells, some 8,000 um2 of
+cell area).
+
+The first synthesis of the whole block (the flow's ``synth`` stage, ASAP7 LVT
+and RVT at SS) measured this:
+
+=====  ========  ======  ===============  ==============================
+``K``  cells     flops   cell area (um2)  merge passes, cycles a bucket
+=====  ========  ======  ===============  ==============================
+8      99,753    23,186  13,900           3, 1,582
+4      79,826    19,336  11,300           5, 2,612
+=====  ========  ======  ===============  ==============================
+
+The cycle counts come from the ``workload`` bench run. Both values of ``K``
+keep well inside the goal of 538 cycles a pass (527 and 522). The sort
+engine alone is 42,300 cells at ``K = 8`` and 23,700 at ``K = 4``, most of it
+leaf FIFOs, so ``K = 4`` is the value nearest the planned size and the block
+uses it. The rest of the block is larger than the plan assumed: the binner
+holds about 10,200 flops (split points, wrapper registers, three burst
+buffers and the pending writes that keep ingest at 99%), against a plan that
+left it about half that. The cell count therefore sits above the plan's
+49,000 at every ``K``, and the outline is sized from the measured area, not
+from the plan's estimate. The synthesized count stays below the
+specification's limit of 97,500 cells.
 
 Clocks
 ------
