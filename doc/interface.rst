@@ -134,6 +134,8 @@ and its upper 128 bits are undefined. A flush starts in two ways:
 * ``record_in_tlast`` on an accepted record. That record is binned first.
 * A write of bit 0 of the ``CONTROL`` register.
 
+A flush that is requested while another one runs is merged into it.
+
 Ordering rules on ``stage_out``:
 
 * Bursts of full buckets leave in the order in which their eighth records were

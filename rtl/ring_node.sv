@@ -71,14 +71,19 @@ module ring_node
   logic        input_valid;
   logic        input_header;
   logic        input_taken;
+  logic        input_request;
   logic [31:0] input_word;
   logic        arriving_header;
   logic        arriving_taken;
+  logic        arriving_request;
   logic        arriving_forward;
   logic        input_forward;
 
   assign arriving_header = !(input_valid && input_header);
-  assign arriving_taken = arriving_header ? ring_in_data[31:28] == ring_node_id && !ring_in_data[23] : input_taken;
+  // Every packet addressed to this node leaves the ring here. This node sends
+  // no requests, so a response addressed to it has no owner and would circle.
+  assign arriving_taken = arriving_header ? ring_in_data[31:28] == ring_node_id : input_taken;
+  assign arriving_request = arriving_header ? !ring_in_data[23] : input_request;
   assign arriving_forward = ring_in_valid && !arriving_taken;
   assign input_forward = input_valid && !input_taken;
 
@@ -89,6 +94,7 @@ module ring_node
     input_valid <= ring_in_valid;
     input_header <= arriving_header;
     input_taken <= arriving_taken;
+    input_request <= arriving_request;
     input_word <= ring_in_data;
   end
 
@@ -98,10 +104,10 @@ module ring_node
   logic [7:0] incoming_address;
   logic       request_arrived;
 
-  assign request_arrived = input_valid && !input_header && input_taken;
+  assign request_arrived = input_valid && !input_header && input_taken && input_request;
 
   always_ff @(posedge clock) begin
-    if (input_valid && input_header && input_taken) begin
+    if (input_valid && input_header && input_taken && input_request) begin
       incoming_source <= input_word[27:24];
       incoming_write <= input_word[22];
       incoming_address <= input_word[7:0];
