@@ -826,6 +826,9 @@ module shofar_smd_tb;
     record_t job [$];
     bit [31:0] params;
     real mean;
+    real ingest_pct;
+    realtime peak_start;
+    realtime peak_end;
 
     ring_read(ADDRESS_PARAMS, params);
 
@@ -849,9 +852,13 @@ module shofar_smd_tb;
     measure_buckets = 1;
     foreach (sort_buckets[slot])
       dma_return(sort_buckets[slot]);
+    // Binning and sorting overlap from here until the binner drains, which is
+    // the window of the functional peak load.
     measure_ingest = 1;
+    peak_start = $realtime;
     push_uniform(6000, 1);
     drain_stage(20000);
+    peak_end = $realtime;
     measure_ingest = 0;
     drain(40000);
     measure_buckets = 0;
@@ -864,8 +871,13 @@ module shofar_smd_tb;
     end
     $display("FIGURE bucket_cycles %0d", int'(mean));
     $display("FIGURE merge_passes %0d", params[7:4]);
-    $display("FIGURE ingest_pct %0.1f", ingest_cycles == 0 ? 0.0 : 100.0 * ingest_records / ingest_cycles);
+    ingest_pct = ingest_cycles == 0 ? 0.0 : 100.0 * ingest_records / ingest_cycles;
+    if (ingest_pct < 98.0)
+      error($sformatf("ingest %0.1f%% is below the 98%% that the interface requires", ingest_pct));
+    $display("FIGURE ingest_pct %0.1f", ingest_pct);
     $display("FIGURE channel_latency %0d", channel_latency);
+    $display("FIGURE peak_start_ns %0d", int'(peak_start));
+    $display("FIGURE peak_end_ns %0d", int'(peak_end));
   endtask
 
   task automatic run_backpressure();
