@@ -25,6 +25,10 @@ hardened as the ASAP7 block ``shofar_smd``. Its documents are these:
      - ring node, registers, resets and memory BIST
    * - `Verification <verification.rst>`_
      - testbench, reference model, bench runs and the project's own checks
+   * - `Test <test.rst>`_
+     - scan chains, shift groups, memory BIST and the project's own checks
+   * - `Flow <flow.rst>`_
+     - the implementation flow stage by stage and its settings
    * - `Floorplan <floorplan.rst>`_
      - outline, macro placement, channels and pins
    * - `Power grid <power_grid.rst>`_

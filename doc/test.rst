@@ -1,0 +1,255 @@
+Shofar-SMD test
+===============
+
+The block is tested in production by full scan and by a memory BIST. Every
+flop except the reset synchronizers and the shift-phase counter is an
+``SDFH`` scan flop. After placement, ``flow/scan_stitch.tcl`` hangs each flop
+on the clock of its shift group and stitches the flops into 16 chains, four
+to a group. The memory BIST runs March C- on all 12 SRAMs at ``core_clk``
+and is started and read through the ring. This document explains both, and
+the project's own checks that cover them together with the other targets
+that ``signoff`` does not measure. The shift timing at the ports is given
+in the *Shofar-SMD specification*, section Scan, and is not repeated here.
+
+Shift groups
+------------
+
+We divide the scan flops into four groups of equal count, one for each
+shift-group gate (``u_shift_phase.u_group_gate_0`` to ``_3``). Group 0 is the
+westmost band and group 3 the eastmost. The ring logic runs on its own root
+behind ``u_shift_phase.u_ring_gate``, which opens with group 2. Its flops
+therefore count towards group 2 wherever they are placed, and band 2 takes
+that many fewer core flops. The core flops are sorted by their placed x and
+cut at the counts that leave every group with a quarter of all scan flops.
+On the trial placement, for example, 23,184 scan flops gave 5,796 a group,
+and the core flops of the bands ran from x = 3.1, 100.0, 158.6 and 242.8 um.
+
+The RTL puts whole units on one group clock, following the planned bands
+(the binner on group 0, the sort engine on group 1 and so on). Placement
+doesn't keep to those lines, so the stitch stage moves every flop's clock pin to the clock of the band that it was
+placed in. A flop behind a functional clock gate stays behind that gate.
+Where a gate's flops fall into more than one band, the gate stays in the
+band that holds most of them and is copied into each other band, with the
+same enable and test enable, and the flops of that band move to the copy.
+A gate below another gate is copied the same way, hanging from its parent's
+copy in the same band. Every flop's clock thus passes its own band's group
+gate and nothing else that shifts. A copy is named after its original with
+``_band`` and the band number (``u_sort_engine.u_clock_gate.u_cell_band2``).
+The trial placement needed 44 copies and moved 6,877 clock pins.
+
+Chains
+------
+
+Chains ``4g`` to ``4g + 3`` belong to group ``g``, so group 0 has chains 0
+to 3 and uses ``scan_in[3:0]`` and ``scan_out[3:0]``. A band is cut south to
+north into four stripes of equal count, one chain each, so all 16 chains
+differ in length by one flop at most. Inside a stripe the flops are sorted
+by the clock net they hang on, and each net's flops form one segment of the
+chain. Segments follow each other from west to east. A segment is walked in
+a serpentine over horizontal strips of about ``sqrt(3 A / n)``, for ``n``
+flops over an area ``A``, starting from the corner nearest the end of the
+segment before. On the trial placement this came to about 2.4 um of scan
+wire a flop.
+
+``SDFH`` has only a ``QN`` output and every flop inverts the bit it shifts.
+A chain of ``L`` flops returns ``scan_in`` inverted when ``L`` is odd. The
+trial chains held 1,449 flops each, so all of them inverted. The parity of
+each chain is written to the chain description, and the patterns and the
+shift simulation take it from there.
+
+Each ``scan_in`` port drives its chain through a ``BUFx2`` (``scan_in_buffer_C``),
+and each ``scan_out`` port is driven by one from the chain's last flop
+(``scan_out_buffer_C``). The RTL ties ``scan_out`` low, so the stage takes
+the ports off their tie net first. Synthesis can name a shared tie-low net
+after ``scan_out[0]`` while it also feeds other pins, among them the test
+enables of the group gates. We saw a netlist written after stitching read
+that net back as the port, which opened the group gates at random in the
+shift simulation. The stage therefore renames any net that carries a
+port's name without reaching that port.
+
+A synchronizer's first stage can go metastable, so it never ends a chain.
+If one falls last, it swaps places with the nearest earlier flop on the
+same clock.
+
+Lockup latches
+--------------
+
+A ``DLLx1_ASAP7_75t_R`` lockup latch sits wherever the clock net changes
+along a chain, whether between two functional gates, between a gate and its
+group gate, or between the ring and the core. It is clocked by the flop
+before it and is transparent while that clock is low. At the shift edge the
+latch closes before the new bit arrives and holds the old one through the
+high phase. The flop after it can therefore take its edge up to half a
+cycle (1.25 ns) later without catching the new bit. A lockup adds no shift
+stage, because the bit passes the latch within the same cycle. The latches
+are named ``scan_lockup_C_N``, the ``N``-th of chain ``C``, and the trial
+placement needed 291. Group 0 needs most of them, because the 63 split
+points of the bucket map each have their own gate.
+
+Shifting
+--------
+
+The shift simulation drives the ports as the specification's table for the
+Scan section requires. Edge 1 is the first ``test_clk`` edge after
+``scan_enable`` rises, and group ``g`` shifts on edges ``4i + g + 1``. A load of
+1,449-flop chains therefore takes 5,796 edges, or 14.5 us at 400 MHz, and
+the four groups' current steps are 2.5 ns apart. For example, chain 9 is in
+group 2 and shifts on edges 3, 7, 11 and so on. Its bit 0 is on
+``scan_in[9]`` before ``scan_enable`` rises, and its bit 1 is applied after
+edge 3 and taken on edge 7. After ``L`` shifts the first bit reaches
+``scan_out[9]``, inverted if ``L`` is odd.
+
+Chain description
+-----------------
+
+The stage writes two files next to its output database, in ``reports/``.
+``scan_chains.txt`` is for reading, with the band edges, the chain lengths
+and their spread, the scan wire estimate, and each chain's group, length,
+lockup count, parity and first and last flop. ``scan_chains.json`` is read
+by the shift simulation and by pattern tools:
+
+================  ============================================================
+key               contents
+================  ============================================================
+``groups``        4
+``ring_group``    2, the group that the ring flops shift with
+``chains``        one entry a chain, in chain order
+``chain``         chain number, 0 to 15
+``group``         shift group, chain number divided by four
+``scan_in``       port bit that feeds the chain, ``scan_in[C]``
+``scan_out``      port bit that the chain drives, ``scan_out[C]``
+``length``        number of flops
+``inverting``     true when ``length`` is odd
+``lockups``       each lockup latch and the flop that it follows
+``flops``         the flops from ``scan_in`` to ``scan_out``
+================  ============================================================
+
+Memory BIST
+-----------
+
+BIST is started by a ring write of 4 to ``CONTROL`` (address 2) once
+``STATUS[0]`` shows the block idle. The controller then runs March C- on
+the four macros of each kind at once, and the sort buffers take longest at
+2,560 cycles. The host polls ``STATUS`` (address 3) until bit 4 shows done
+and reads ``BIST_RESULT`` (address 4). A clean run reads ``0x00010000``,
+with the done bit 16 set and no fail bit in [11:0]. ``STATUS[5]`` is set
+whenever a fail bit is. The controller's sequence is described in
+*Shofar-SMD control*, section Memory BIST.
+
+The BIST simulation makes two runs of one netlist after both resets. The
+first must pass all 12 macros. The second forces bit 37 of the read data
+of ``u_sort_engine.g_buffer[1].u_sram.u_macro`` to 0, a stuck column in
+sort buffer macro 1, and must read ``BIST_RESULT`` as ``0x00010020``, which
+is that macro's bit 5 and no other. Any other macro and bit can be chosen
+on the command line.
+
+The project's own checks
+------------------------
+
+``make checks`` runs all six on the final netlist and database. Each one
+takes its file from a variable, so that it also runs on an earlier stage,
+for example ``make check-merge CHECK_DB=build/flow/4_cts.odb``. Every check
+ends with a line ``NAME PASS`` or ``NAME FAIL``, exits non-zero on a miss,
+and fails when it can't run (a missing file, a build error, a crash or a
+time-out). Logs go to ``build/dft/logs``. The simulations use Icarus with
+zero-delay models of the kit cells, read from the slow Liberty files by
+Yosys, and the project's models of the three SRAMs. Liberty describes the
+clock gate by a state table that Yosys skips, so its model is written out
+in ``scripts/gate_models.py``.
+
+================  ====================  ========================  =============================================
+check             target                reads                     passes when
+================  ====================  ========================  =============================================
+scan shift        ``check-scan``        final netlist, chain      all 16 chains return a full load of their
+                                        description               own pseudo-random pattern after exactly
+                                                                  ``L`` shifts, with the right parity, no
+                                                                  ``scan_out`` changes on another group's
+                                                                  edge, and the lengths are within 2%
+memory BIST       ``check-bist``        final netlist             the clean run reads ``0x00010000`` and the
+                                                                  stuck-bit run sets exactly that macro's bit
+reset unknowns    ``check-reset-x``     RTL and final netlist     no control output is unknown on any falling
+                                                                  ``core_clk`` edge in the 600 cycles from
+                                                                  40 ns after both resets end
+SLVT share        ``check-slvt``        final netlist or          SLVT cells are at most 25% of all cells,
+                                        database                  taps, fill and decap left out
+merge timing      ``check-merge``       final database            in each merge node, the worst path from the
+                                                                  key compare to the output FIFO and to any
+                                                                  endpoint runs between ``core_clk``
+                                                                  flip-flops, is captured one period after
+                                                                  launch with no exception, every endpoint
+                                                                  that the compare reaches is timed through
+                                                                  it, and the worst slack is not negative
+clock figures     ``check-clocks``      database with a built     every flop lies within 5% of its clock's
+                                        tree                      period of the clock's mean arrival
+================  ====================  ========================  =============================================
+
+The scan simulation starts with every flop, latch and SRAM word unknown.
+Three ``test_clk`` edges with ``scan_enable`` low must clear the phase
+counter, and nothing else is initialized, so a counter that is not cleared
+fails the run (finding R11 of the design review). Each chain gets its own
+16-bit LFSR pattern of ``2L`` bits, so a crossed or swapped chain shows. When
+a chain fails, the simulation also reports the length and parity that its
+output matches. The control outputs of the reset check are
+``record_in_tready``, ``stage_out_tvalid``, ``stage_out_tlast``,
+``stage_out_tdest``, ``stage_out_tkeep``, ``bucket_in_tready``,
+``sorted_out_tvalid``, ``sorted_out_tlast``, ``duplicate_out_tvalid``,
+``duplicate_out_tlast``, ``duplicate_out_tkeep`` and ``ring_out_valid``.
+The data buses, the pass-through and ``scan_out`` are left out.
+
+The merge check finds each node by the compare nets that ``merge_node``
+keeps (``half_less`` and ``half_equal``) and reads the func SDC through the
+flow's own procedures. The case on ``scan_enable`` moves to the scan flops,
+since OpenSTA passes no rising edge through a group gate whose enable is
+held. The clock check measures ``core_clk`` and ``ring_clk`` in func, and
+``test_clk`` and the ring root's test clock in shift. It takes each flop's
+clock arrival midway between early and late, leaves out clock gates and
+lockup latches, and also prints the utilization, counted as in the
+specification (cells and macros over the core, without taps, fill and
+decap). Both checks use extracted parasitics on a routed database and the
+placement estimate before routing.
+
+Every check was seen to fail on a bad input:
+
+==================  ==============================================  ==========================================
+check               bad input                                       result
+==================  ==============================================  ==========================================
+scan shift          a chain description with one flop dropped       chain 5 failed, matched 1,446 flops
+                    from chain 5                                    not inverting instead of 1,445 inverting
+memory BIST         RTL copy with sort buffer fail bits tied low    stuck run read ``0x00010000``
+reset unknowns      RTL copy without the reset of                   ``sorted_out_tlast`` unknown from 140 ns
+                    ``sorted_out_tlast``
+SLVT share          trial netlist with every RVT cell made SLVT     64.80%
+merge timing        quick placement without timing repair           worst compare slack -567.9 ps
+merge timing        the same with a multicycle path on one node     "not captured one period after launch"
+                    and a false path through another node's
+                    ``half_less``                                   1,044 endpoints not timed
+clock figures       placed database                                 "no clock tree"
+clock figures       quick tree without balancing                    ``core_clk`` flop 900 ps off its mean
+==================  ==============================================  ==========================================
+
+Status
+------
+
+The flow has no final netlist yet. The stitch stage and the checks have
+been run on a trial placement of the flow (``3_place.odb`` with 23,184 scan
+flops and the merge tree at eight ways), stitched and written out as a
+netlist. The clock check needs a built tree, which the flow has not made
+yet, and was run only on a quick tree of an earlier netlist.
+
+==============  ======================================  ==============================================
+check           run on                                  result
+==============  ======================================  ==============================================
+stitch          trial placement                         16 chains of 1,449, 291 lockups, 44 gate
+                                                        copies, legal placement, 6 s
+scan shift      trial netlist after stitching           pass, 11,592 edges, 459 s
+memory BIST     trial netlist after stitching           pass, and the stuck bit reads ``0x00010020``
+reset unknowns  RTL, trial netlist after stitching      pass
+SLVT share      trial netlist after stitching           pass, 0% (no repair has used SLVT yet)
+merge timing    trial placement after stitching         pass, 7 nodes, worst compare slack 6.8 ps
+                                                        (placement parasitics, ideal clocks)
+clock figures   trial placement                         fail, no clock tree
+==============  ======================================  ==============================================
+
+None of these figures stand for the block yet. The checks must be run on
+the final netlist and database, and the SRAM paths in the timing checks rest
+on the fakeram views, so their slack is an estimate.
