@@ -18,7 +18,7 @@ and the run that made each; `signoff/pending` lists every open item.
 | sort throughput | at most 538 cycles a pass | 522 (2,612 cycles, 5 passes) | bench workload, cf8768e | met |
 | ingest | at least 98% | 99.3% | bench workload, cf8768e | met |
 | pass-through latency | exactly 2 cycles | 2 | bench workload, cf8768e | met |
-| bench, coverage, mutants | every run passes, 90% lines and branches, 85% and 70% of mutants | 12 of 12 runs; 99.0% lines, 98.1% branches; 28 of 30 and 19 of 20 | signoff, cf8768e | met |
+| bench, coverage, mutants | every run passes, 90% lines and branches, 85% and 70% of mutants | 12 of 12 runs; 99.0% lines, 98.1% branches; 29 of 30 and 19 of 20 | signoff, cf8768e | met |
 | setup, func and bist, SS | slack at least 0 after routing | -26.6 ps at placement | runs/placement.rst, 467d33a | open |
 | hold, every mode, SS and FF | slack at least 0 | +10.8 ps at placement, ideal clocks | runs/placement.rst, 467d33a | open |
 | IR drop, both peaks | at most 2.4% at the peak load | 1.51% VDD, 1.71% VSS, early estimate | runs/early_ir.rst | open |
