@@ -2,8 +2,10 @@
 
 source flow/constraints/test_clocks.sdc
 
-# Scan enable low selects D on every scan flop and opens every group gate.
-set_case_analysis 0 [get_ports scan_enable]
+# scan_enable carries no case here, although capture holds it low. Held at 0
+# it makes every shift-group gate's enable constant, and the timer then passes
+# no clock edge through the gates. Left free, capture times the shift paths as
+# well as the functional ones, which only adds paths.
 
 source flow/constraints/environment.sdc
 source /opt/signoff/sdc.tcl
