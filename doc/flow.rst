@@ -1,0 +1,175 @@
+Shofar-SMD implementation flow
+==============================
+
+The block is built flat in ASAP7 by OpenROAD, with Yosys for synthesis and
+KLayout for the GDS. ``make`` runs one OpenROAD session a stage, each reading
+the database of the stage before it from ``build/flow`` and writing its own.
+A stage reruns when the content of its scripts, constraints or settings
+changes (``scripts/stamp``), never on file dates alone. The settings live in
+``flow/config.mk``, the rules of the back-end stages in ``flow/backend.mk``.
+
+=====================  ====================  ==========================  ===============================
+stage                  script                database                    make target
+=====================  ====================  ==========================  ===============================
+synthesis              ``synth.tcl``         ``1_synth.v``               ``synth``
+floorplan, grid        ``floorplan.tcl``     ``2_floorplan.odb``         ``floorplan``
+scan flops             ``scan.tcl``          ``2_scan.odb``              ``scan``
+placement              ``place.tcl``         ``3_place.odb``             ``place``
+clock tree             ``clock.tcl``         ``4_cts.odb``               ``cts``
+global route           ``route.tcl``         ``5_1_grt.odb``             ``grt``
+detailed route         ``route.tcl``         ``5_route.odb``             ``route``
+ECO                    ``eco.tcl``           ``5_eco.odb``               ``eco``
+fill, GDS, netlist     ``finish.tcl``        ``6_final.odb``, ``.gds``   ``finish``, ``gds``
+hand-off views         ``views.tcl``         ``views/``                  ``views``
+sign-off               ``signoff``           ``build/signoff/``          ``signoff``
+=====================  ====================  ==========================  ===============================
+
+Corners and modes
+-----------------
+
+Timing is closed at the SS corner (0.63 V, 100 C) for setup and at both SS and
+FF for hold, with 5% on-chip variation as the SDC sets it. The front stages
+load SS only. The clock, routing and ECO stages load SS as ``slow`` and FF as
+``fast`` in one session and repair both at once. The fakeram views have a
+typical corner only, so the same Liberty serves both corners and the SDC
+doubles their derate. Any figure that depends on them is an estimate.
+
+The flow times the functional SDC (``flow/constraints/func.sdc``). Sign-off
+holds ``scan_enable`` at 0 in func and at 1 in shift, but the flow leaves it
+free from the clock tree on. That way the shift paths, which are only a
+flop's output wire to the next flop's scan input, get their hold repaired
+with everything else, and the four group gates pass the clock to the timer.
+Its own fan-out is constant in every signed-off mode, so it carries a setup
+false path inside the flow and nowhere else.
+
+Clock tree
+----------
+
+``core_clk`` passes a clock mux at the root, then four shift-group gates, then
+the functional gates of the binner, sort engine and duplicate marker. The
+tree is built with ``BUFx12_ASAP7_75t_L`` on every level, in clusters of at
+most 20 sinks within 40 um, and with ``-balance_levels`` so that the gated
+branches come out level with the ungated ones. A full leaf cluster is about
+10 fF of clock pins and 15 fF of wire, which a ``BUFx12`` drives with well
+under the 60 ps of clock-pin slew that sign-off allows at TT. The platform
+estimates clock wires at 51 ohm/um, while M5, near which they are routed, has
+19 ohm/um. The tree is therefore sized with ``set_wire_rc -clock -layer M5``,
+which gives a shorter and better balanced tree than the platform's figure.
+
+The SRAM clock pins are taken off the net before the tree is built, because
+the tree builder would put the 12 macros on a tree of their own that arrives
+well before the flops. Afterwards each macro clock pin gets its own buffer
+beside it, fed from the tree net two levels above the leaf buffer nearest to
+the pin. A macro clock pin has a load of 25 fF, about as much as 50 flops (a
+flop's clock pin is 0.49 fF), so on a leaf of its own it was clocked about
+40 ps after the flops that feed it. With 50 ps of hold at every macro input
+that cost several hold buffers per pin. Two levels up it lands within a few
+picoseconds of those flops.
+
+Port budgets count from the mean register arrival (``at_mean_arrival`` in the
+SDC), which only exists once the tree is built. After the tree, the stage
+sets ``::clock_tree_built``, reads the SDC again and then repairs setup and
+hold at both corners, followed by detailed placement. The hold margin is
+10 ps and the setup margin 10 ps. Every macro input pays for the hold margin
+in buffers, so it covers only part of the step from placement estimates to
+extracted parasitics, and the routing and ECO stages repair again on better
+parasitics.
+
+The platform bars every ``*xp*`` cell, which includes the kit's delay cells
+``HB1xp67`` to ``HB4xp67``. The back-end stages free those four for hold
+repair. A delay cell gives the delay of two or three ``BUFx2`` in less area,
+which matters most in the narrow channels at the macro pins.
+
+Routing
+-------
+
+Signals route on M2 to M7, with M1 for pin access only. M8 and M9 carry
+nothing but the power mesh. Clock nets are kept on M4 to M7, around the M5
+that the tree was sized for and clear of the crowded M2 and M3. Global
+routing reserves 25% of every layer for the detailed router and 40% of M2,
+which also holds the cell rails and the most pin access.
+
+Timing is repaired on global-route parasitics, each repair followed by
+detailed placement and an incremental global route of the nets that moved.
+Detailed routing is run only once global routing shows no overflow and
+timing is close to met. The technology LEF has no antenna rules and the kit
+has no diode cell, so ``check_antennas`` runs for the record after each
+routing step and there is nothing to repair.
+
+ECO
+---
+
+``eco.tcl`` takes the routed database and extracts it with the kit's rules.
+If setup and hold are met at both corners, the database passes through
+unchanged. Otherwise ``repair_timing`` mends the misses with a 5 ps hold
+margin, and any endpoint that it leaves with a hold miss (RSZ-0064) gets an
+``HB1xp67`` delay cell in front of the register pin, where setup has 60 ps to
+spare. The unchanged cells are then locked, so that the legalizer moves only
+new and resized ones. The wires of every net on a new, moved or resized cell
+are destroyed, so that the incremental global route and the detailed router
+route them again. A detailed route of a routed block can stop on DRT-1231 (a
+pin with no access point) on nets that were not touched, and the stage then
+routes every signal net again along the kept guides. It writes
+``reports/5_eco.txt`` with the extracted slack before and after.
+
+Finishing
+---------
+
+Every row is filled with ``FILLER`` and ``FILLERxp5`` cells of all three Vt
+flavours, since the filler step matches each gap's implant to its
+neighbours. The taps from the floorplan stay. Decap cells are left out,
+because after routing they can break spacing to the wires above them. The database and the
+DEF are written before any extraction, which would drop the router's
+patches. The netlist leaves out fillers and taps.
+
+The GDS is streamed from the DEF by KLayout with the platform's layer map:
+routing on datatype 0, pins on 251, labels on 2. The kit's cells are merged
+from its GDS as instances, not flattened. The fakeram macros have no layout
+and stay empty cells, which sign-off treats as black boxes. KLayout reads
+the LEFs named in the technology file relative to the DEF's folder, so
+``make`` generates ``klayout.lyt`` in ``build/flow`` next to the DEF.
+
+The stage ends with the flow's own static IR analysis of both rails at SS,
+fed over all M9 straps and with the timer's default activity. The platform
+gives M8 and M9 no resistance, which stops the analysis (PSM-0021), so they
+get the extraction rules' values of 8.4 and 8.9 mohm per square first. The
+figure reads lower than sign-off's, which feeds each rail at its bumps only,
+and serves to catch a broken grid rather than to judge the limit.
+
+Hand-off views
+--------------
+
+=============================  ==========================================================
+file                           contents
+=============================  ==========================================================
+``shofar_smd.lef``             abstract, occupied layers blocked whole
+``shofar_smd.v``               final netlist without fillers and taps
+``shofar_smd_CORNER.lib``      timing model at ``slow``, ``typical`` and ``fast``
+``shofar_smd_CORNER.spef``     extracted parasitics, one file a corner
+``shofar_smd_MODE.sdc``        constraints of ``func``, ``bist``, ``shift`` and ``capture``
+=============================  ==========================================================
+
+Each timing model is written in a session with only its own corner loaded,
+because a model written with several corners loaded takes the slow corner's
+clock-to-output and hides hold misses at the top. It is written from the
+functional SDC with ``set_driving_cell`` switched off, because
+``write_timing_model`` would count the input's driving cell into every arc
+and make hold into the block look better at the top than it is. The kit has
+one set of extraction rules, so the three SPEF files differ only in name.
+
+Sign-off
+--------
+
+``make signoff`` builds the block to GDS and the views, runs ``signoff`` once
+for each power load (``-D load=func`` and ``-D load=shift``, each with its
+own output folder), and then the project's own checks (``make checks``).
+Every step runs even when an earlier one fails, and the target fails if any
+of them did.
+
+Status
+------
+
+The clock tree has been run on the full placed design, and global routing up
+to its first timing repair. Detailed routing, the ECO, finishing, the views
+and ``make signoff`` have not yet been run on it, so no sign-off figure
+stands for the back end yet.

@@ -1,0 +1,92 @@
+# Routing: global route and repair, or detailed route, by ROUTE_STEP
+define_corners slow fast
+source flow/setup.tcl
+foreach corner {slow fast} {
+  foreach lib $::env([string toupper $corner]_CORNER_LIBS) {
+    read_liberty -corner $corner $lib
+  }
+}
+
+# Layers
+# Signals stay on M2 to M7, since M8 and M9 carry only power. Clock nets are
+# kept on M4 to M7, close to the M5 that the tree was estimated on, which
+# leaves room for the double-spaced root nets of the tree.
+proc routing_setup {} {
+  kit_setup
+  unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock M4-M7
+  set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.25
+  set_global_routing_layer_adjustment M2 0.4
+
+  set ::clock_tree_built 1
+  read_constraints $::env(FLOW_SDC)
+  unset_case_analysis [get_ports scan_enable]
+  set_false_path -setup -from [get_ports scan_enable]
+  check_constraints $::env(FLOW_SDC)
+}
+
+proc write_figures {path} {
+  set report [open $path w]
+  foreach corner {slow fast} {
+    puts $report [format "%s setup_wns %.1f tns %.1f hold_wns %.1f tns %.1f" $corner \
+      [sta::worst_slack -scene $corner -max] [sta::total_negative_slack -scene $corner -max] \
+      [sta::worst_slack -scene $corner -min] [sta::total_negative_slack -scene $corner -min]]
+  }
+  close $report
+}
+
+if {$::env(ROUTE_STEP) eq "global"} {
+  read_stage 4_cts
+  routing_setup
+
+  # Global route
+  pin_access
+  global_route -congestion_iterations 50 -verbose \
+    -congestion_report_file $flow_dir/reports/5_1_congestion.rpt
+  estimate_parasitics -global_routing
+  utl::report "before repair:"
+  report_worst_slack -max
+  report_worst_slack -min
+
+  # Repair on global-route parasitics
+  # Moved and new cells are rerouted incrementally after each repair.
+  repair_design
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+  repair_timing -setup -hold -setup_margin 5 -hold_margin 10 -repair_tns 100 -verbose
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental \
+    -congestion_report_file $flow_dir/reports/5_1_congestion_repaired.rpt
+  check_placement -verbose
+  check_supplies
+
+  estimate_parasitics -global_routing
+  write_figures $flow_dir/reports/5_1_grt.txt
+  report_clock_skew -setup
+  report_design_area
+  write_guides $flow_dir/5_1_route.guide
+  write_stage 5_1_grt
+} else {
+  read_stage 5_1_grt
+  routing_setup
+
+  # Detailed route
+  detailed_route -output_drc $flow_dir/reports/5_route_drc.rpt -verbose 1 \
+    -droute_end_iter 64
+
+  # Antennas
+  # The technology LEF has no antenna rules and the kit no diode cell, so the
+  # check on the final wires is run for the record and has nothing to repair.
+  check_antennas -report_file $flow_dir/reports/5_route_antennas.txt
+  if {![design_is_routed]} {
+    error "nets are left unrouted"
+  }
+
+  # Figures on the placement estimate, extraction comes with the views
+  estimate_parasitics -placement
+  write_figures $flow_dir/reports/5_route.txt
+  write_stage 5_route
+}
