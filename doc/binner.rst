@@ -1,5 +1,5 @@
-Binner
-======
+Shofar-SMD binner
+=================
 
 The binner takes one record a cycle from ``record_in``, puts it into one of
 64 coordinate buckets, and sends a bucket out on ``stage_out`` as soon as it
@@ -8,7 +8,7 @@ input stream in a skid buffer, ``bucket_map`` turns the key into a bucket,
 ``bucket_stage`` keeps the partly filled buckets in four ``fakeram7_64x256``
 macros, and ``stage_output`` drives the stream to the DMA. What the ports
 must do is fixed in *Shofar-SMD interface*, sections Record ingest and
-binning and Registers. This note explains how the hardware does it.
+binning and Registers.
 
 ``bucket_stage`` is split in two. Its control part (fill counters, schedule,
 burst queue, flush) sits next to the bucket map, and ``stage_datapath`` sits

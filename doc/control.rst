@@ -1,17 +1,16 @@
-Control, clocks and resets
-==========================
+Shofar-SMD control, clocks and resets
+=====================================
 
 The south-centre band of ``shofar_smd`` holds the logic that the rest of the
 block hangs from. Two clock muxes and the shift-phase counter build the clock
 roots and the four shift-group clocks. Three reset synchronizers turn
 ``core_rst_n`` and ``ring_rst_n`` into synchronous resets. The ring node,
 the control registers and the memory BIST controller give the host its only
-way in. The pass-through pipe also lives in ``rtl/`` next to these, although
-its flops are placed at one and two thirds of the width.
+way in. The pass-through pipe is described here too, although its flops are
+placed at one and two thirds of the width.
 
-This note explains how these pieces work and why they are built the way
-they are. What the host sees at the ports is fixed in *Shofar-SMD interface*,
-and the clock table, the reset table and the scan timing at the ports are in
+What the host sees at the ports is fixed in *Shofar-SMD interface*, and the
+clock table, the reset table and the scan timing at the ports are in
 *Shofar-SMD specification*, sections Clocks, Resets and Scan.
 
 Clock structure
@@ -61,10 +60,10 @@ only logic on the core root itself.
 Note that OpenSTA passes no rising edge through an ASAP7 ICG whose ENA is
 held at 1. With ``scan_enable`` set to 0 by case analysis every group gate's
 enable is constant 1, so a timer session that holds ``scan_enable`` at 0
-leaves every core register unclocked. We saw exactly that on the quick
-netlist ("No paths found" with ``scan_enable`` at 0, and the expected paths
-with it left free). The flow's SDC must therefore leave ``scan_enable`` free.
-Sign-off times these gates correctly in every mode.
+leaves every core register unclocked ("No paths found" on the quick
+netlist, and the expected paths with ``scan_enable`` left free). The func,
+bist and capture constraints therefore put no case on ``scan_enable``. Shift
+sets it to 1, which leaves each gate's enable on the phase decode.
 
 Resets
 ------
@@ -103,9 +102,10 @@ an input register and then into the output register that drives
 ``ring_out``, so a forwarded word always leaves two cycles after it arrived.
 The node tells headers from data words by counting valid words, since a
 packet is always two consecutive valid words and a word after a gap is
-always a header. A header whose destination is ``ring_node_id`` and whose
-kind is a request marks its packet as taken, and both words are then kept
-off ``ring_out``.
+always a header. A header whose destination is ``ring_node_id`` marks its
+packet as taken, and both words are then kept off ``ring_out``. A request is
+served. A response is dropped, because this node sends no requests and a
+response addressed to it would otherwise circle the ring.
 
 The forwarding path has no state apart from the two words in flight, so it
 keeps running through a ring reset. The reset clears the serving logic and
@@ -204,7 +204,7 @@ Registers
 
 ``control_registers`` runs on group 2's clock. The register map is in
 *Shofar-SMD interface*, section Registers, and the addresses are in
-``shofar_pkg``. An access moves through four states:
+``shofar_pkg``. An access moves through these states:
 
 * Idle. The request fields are taken when the synchronized request is high
   and the core is armed.
@@ -212,6 +212,8 @@ Registers
   ``SPLIT[i]`` go to the binner as a one-cycle strobe with ``split_index``
   and ``split_write_data``, and ``CONTROL`` bits become one-cycle command
   pulses.
+* Check, for a BIST start only. The idle test is repeated after a wait, as
+  described below.
 * Settle. A read waits three cycles so that ``split_read_data`` can follow
   ``split_index``, and then captures the read value.
 * Answer. ``acknowledge`` is high until the request falls.
@@ -336,7 +338,7 @@ core reset sweep               26 answers OK, 46 answers CORE_RESET
 control outputs after reset    none unknown (Icarus, four-state)
 =============================  =======================================
 
-We checked the testbench against 24 hand-made faults in copies of the RTL,
+The testbench was checked against 24 hand-made faults in copies of the RTL,
 among them an always-armed core side, a response that ignores the word on
 ``ring_in``, a select that drops before the last fail pulse, a missing idle
 recheck and a wrong carry flag. It caught 23 of them. The one that survived
@@ -360,5 +362,4 @@ module                 cells    flops  longest register path
 ``shift_phase``        16       2      146 ps
 =====================  =======  =====  ==========================
 
-Not run here: gate-level simulation, the scan shift simulation, crossings
-and timing on the placed design.
+The unit bench has not been run on a netlist.

@@ -6,11 +6,9 @@ working concrete cases through it: areas and track counts against the
 floorplan, budgets across boundaries and corners, the clock and power plans,
 and the design's own hazards. Each finding below comes with a failing case,
 and its fix is part of the design described in *Shofar-SMD specification*. No
-requirement was eased. Findings R1 to R13 come from the first review, and S1
-to S4 from a second review of the plan.
-
-Bench runs are named by their plusarg (``+test=NAME``). Flow runs and their
-records are kept in ``runs/``.
+requirement was eased. Findings R1 to R13 are on the plan as first written,
+and S1 to S4 on the ring, duplicate and pairing rules added to it
+afterwards. Bench runs are named by their plusarg (``+test=NAME``).
 
 .. list-table::
    :header-rows: 1
@@ -61,8 +59,8 @@ records are kept in ``runs/``.
        pad, M5 to M7 are sized from an early static analysis on the
        floorplan, the design budget is 2.0%, and the table macros are spread
        apart.
-     - The early static IR analysis recorded in ``runs/``, then sign-off IR
-       for the ``func`` and ``shift`` loads
+     - The run record *Early static IR analysis*, then sign-off IR for the
+       ``func`` and ``shift`` loads
    * - R5
      - A flush leaves a beat with one kept record in the middle of a bucket.
        Writing both sort-buffer macros on each beat leaves a stale record at
@@ -137,8 +135,8 @@ records are kept in ``runs/``.
      - The staging data path sits in the channel that the staging macros
        face, and the split points live in ``bucket_map``, loaded over a narrow
        port.
-     - Global route with no overflow, with its congestion map recorded in
-       ``runs/``
+     - Global route with no overflow, with its congestion map kept in a run
+       record
    * - R13
      - A core reset at beat 100 of a bucket turns the remaining 156 beats into
        a new bucket, a bucket without ``tlast`` wraps the 8-bit buffer

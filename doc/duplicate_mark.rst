@@ -1,5 +1,5 @@
-Duplicate marker
-================
+Shofar-SMD duplicate marker
+===========================
 
 ``duplicate_mark`` sits between the sort engine's last pass and the east
 edge. Every sorted record passes through it unchanged to ``record_output``,
@@ -8,8 +8,8 @@ if the record is the leftmost mate we look its signature up in a 4-way table
 of 128 sets. Two records with the same signature are duplicates. The table
 keeps the better one, and the index of the worse one leaves on
 ``duplicate_out``. The rules themselves are in *Shofar-SMD interface*,
-section Duplicate marking. This note explains how the hardware carries them
-out at one record a cycle.
+section Duplicate marking, and the marker applies them at one record a
+cycle.
 
 The table lives in four ``fakeregfile_128x64`` register files, one per way,
 each behind an ``sram_table`` wrapper. The fill pointers (two bits for each
@@ -286,6 +286,5 @@ sweep after reset                     input held for exactly 128 cycles
 hand-made mutants of the RTL          18 of 18 fail the bench
 ====================================  ========================================
 
-The bench has not been run on a netlist, the top-level bench has not been run
-against this unit, and no scan or four-state run of the full block has been
-made.
+The unit bench has not been run on a netlist. In the full block the marker
+is covered by the top-level bench (see *Shofar-SMD verification*).

@@ -102,7 +102,7 @@ south band      The bottom 44 um of the core. It holds the pass-through, the rin
 
 A single column of four table macros would be 134.4 um high, more than the
 112.9 um of core above the south band, which is why the table takes two
-columns. The width is what binds: the north row needs 16 + 142.1 (staging) +
+columns. The width is what binds. The north row needs 16 + 142.1 (staging) +
 89.5 (sort) + 40.9 (table) + 10 um of the 313.7 um, which leaves the sort row
 7.6 um from each neighbour on the current outline.
 The floorplan stage stops if it would overlap either of them, if a macro
@@ -152,13 +152,13 @@ Checks
 ``scripts/check_floorplan.tcl`` runs in CI on the placed database with the
 flow's settings. It fails when any of these is not met:
 
-* signal routing up to M7 and no signal pin above it;
-* a 2:1 core and a 52% sizing, with the placed utilization between 51 and 62%;
+* signal routing up to M7 and no signal pin above it
+* a 2:1 core and a 52% sizing, with the placed utilization between 51 and 62%
 * every macro in R0 or MY, no row or cell inside a 2 um keep-out, and every
-  pin channel wide enough for its hold buffers;
+  pin channel wide enough for its hold buffers
 * every port on its edge and part of the edge, and each pass-through bit
-  entering and leaving at the same height;
+  entering and leaving at the same height
 * every flop a scan flop with SE on ``scan_enable``, apart from the reset
-  synchronizers and the shift-phase counter;
+  synchronizers and the shift-phase counter
 * once the chains are stitched, 16 chains holding every scan flop, with
-  lengths within 2%.
+  lengths within 2%

@@ -15,6 +15,7 @@ synthesis              ``synth.tcl``         ``1_synth.v``               ``synth
 floorplan, grid        ``floorplan.tcl``     ``2_floorplan.odb``         ``floorplan``
 scan flops             ``scan.tcl``          ``2_scan.odb``              ``scan``
 placement              ``place.tcl``         ``3_place.odb``             ``place``
+scan chains            ``scan_stitch.tcl``   ``3_stitch.odb``            ``stitch``
 clock tree             ``clock.tcl``         ``4_cts.odb``               ``cts``
 global route           ``route.tcl``         ``5_1_grt.odb``             ``grt``
 detailed route         ``route.tcl``         ``5_route.odb``             ``route``
@@ -34,13 +35,14 @@ load SS only. The clock, routing and ECO stages load SS as ``slow`` and FF as
 typical corner only, so the same Liberty serves both corners and the SDC
 doubles their derate. Any figure that depends on them is an estimate.
 
-The flow times the functional SDC (``flow/constraints/func.sdc``). Sign-off
-holds ``scan_enable`` at 0 in func and at 1 in shift, but the flow leaves it
-free from the clock tree on. That way the shift paths, which are only a
-flop's output wire to the next flop's scan input, get their hold repaired
-with everything else, and the four group gates pass the clock to the timer.
-Its own fan-out is constant in every signed-off mode, so it carries a setup
-false path inside the flow and nowhere else.
+The flow times the functional SDC (``flow/constraints/func.sdc``), which
+leaves ``scan_enable`` free, so the four group gates pass the clock to the
+timer. The shift paths, which are only a flop's output wire to the next
+flop's scan input, then get their hold repaired with everything else. From
+the clock tree on, the flow also sets a setup false path from the
+``scan_enable`` port, so that its fan-out to every SE pin is not repaired.
+Note that sign-off has no such exception and times that fan-out in func,
+bist and capture against the port's budget.
 
 Clock tree
 ----------

@@ -21,8 +21,8 @@ hardened as the ASAP7 block ``shofar_smd``. Its documents are these:
      - bucket loading, merge passes and the merge tree
    * - `Duplicate marker <duplicate_mark.rst>`_
      - signature hash, table lookup and the duplicate stream
-   * - `Control <control.rst>`_
-     - ring node, registers, resets and memory BIST
+   * - `Control, clocks and resets <control.rst>`_
+     - clock structure, resets, ring node, registers and memory BIST
    * - `Verification <verification.rst>`_
      - testbench, reference model, bench runs and the project's own checks
    * - `Test <test.rst>`_

@@ -13,9 +13,9 @@ Placement and strapping
 -----------------------
 
 Both copies are placed unmirrored (R0), with the block origin on the bump
-grid as described under Power. A mirrored copy would find its bumps 8 to
-16 um off the pads that its grid expects, because the first outline estimate
-(284 x 142 um) is not a multiple of the 50 um pitch in either direction.
+grid as described under Power. A mirrored copy would find its bumps 11 to
+18 um off the pads that its grid expects, because the die (318.1 x 161.2 um)
+is not a multiple of the 50 um pitch in either direction.
 
 ``ring_node_id[3:0]`` is strapped at the top. The two copies need different
 values, and neither may equal the address of any other node on the ring.
@@ -136,7 +136,7 @@ top's bump array. We assume the following:
 * each bump has a 16 um landing pad,
 * M8 and M9 over the block belong to the top's bumps and carry nothing else.
 
-On the 284 x 142 um estimate the block sits under 18 bumps, nine per rail.
+The block sits under 18 whole pads, nine per rail.
 
 The IR-drop limit is 3% per rail at 1.25 times each peak load, or 2.4% at the
 peak itself. The block takes the whole of that budget for its own drop below

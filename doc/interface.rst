@@ -3,8 +3,8 @@ Shofar-SMD interface
 
 This document gives everything that can be seen at the ports and through the
 ring registers of ``shofar_smd``. A testbench and a reference model can be
-written from it alone. Behaviour inside the block is described in the
-Shofar-SMD specification.
+written from it alone. Behaviour inside the block is described in
+*Shofar-SMD specification*.
 
 All streams follow AXI4-Stream: a beat transfers on a rising edge of its clock
 when ``tvalid`` and ``tready`` are both high, a source never withdraws or
@@ -177,7 +177,7 @@ while the last merge pass of the bucket before it streams out, and
 takes the same number of merge passes, ``ceil(log_K 512)`` where ``K`` is the
 number of merge ways in the ``PARAMS`` register. With every output ready, a
 stream of full buckets leaves at no more than 538 cycles per pass, which is
-1,614 cycles a bucket at ``K = 8``.
+2,690 cycles a bucket at ``K = 4``.
 
 Duplicate marking
 -----------------
@@ -229,7 +229,7 @@ The table is not cleared between buckets, so groups can span buckets. It is
 cleared after every core reset and by bit 1 of ``CONTROL``. A clear waits for
 the records already in the marker, then takes 128 cycles, during which
 ``sorted_out`` and ``duplicate_out`` carry nothing new. Issue the clear
-command only between jobs, with both outputs idle; a clear issued while records
+command only between jobs, with both outputs idle. A clear issued while records
 flow takes effect at a record boundary that the host can't choose.
 
 Ring
@@ -254,10 +254,9 @@ bits       field         meaning
 The data word is the write data in a write request and the read data in a read
 response, and 0 otherwise.
 
-A request whose destination equals ``ring_node_id`` is taken by this node, and a
-response whose destination equals ``ring_node_id`` is removed from the ring,
-since this node sends no requests of its own. A
-response goes back with the request's source as destination, ``ring_node_id``
+Every packet whose destination equals ``ring_node_id`` leaves the ring at this
+node. A request is served, and a response is dropped, since this node sends no
+requests of its own. A response goes back with the request's source as destination, ``ring_node_id``
 as source, the request's address, and kind 2 or 3. Every other packet is
 forwarded unchanged to ``ring_out``, two ``ring_clk`` cycles after it arrived,
 in arrival order. Responses are sent only between forwarded packets and never
@@ -277,7 +276,7 @@ status  name            when
 The node serves one request at a time. A request that arrives while another is
 being served is answered at once with BUSY and is not executed. The node keeps
 up to four responses waiting to be sent. A request that arrives with four
-waiting is dropped without a response; a host that waits for each answer never
+waiting is dropped without a response. A host that waits for each answer never
 sees this.
 
 Registers
@@ -286,37 +285,37 @@ Registers
 Registers are 32 bits and live in the core domain. Unlisted addresses answer
 BAD_ADDRESS. Reserved bits read 0 and writes to them are ignored.
 
-=======  ===============  ====  ============================================
-address  name             type  contents
-=======  ===============  ====  ============================================
-0x00     ``IDENT``        RO    32'h5348_4D01
-0x01     ``PARAMS``       RO    [3:0] K, [7:4] merge passes a bucket,
-                                [15:8] buckets (64)
-0x02     ``CONTROL``      WO    [0] flush, [1] clear duplicate table,
-                                [2] start memory BIST, [3] clear status
-                                bit 6; reads 0
-0x03     ``STATUS``       RO    [0] idle, [1] flush running, [2] table
-                                clear running, [3] BIST running, [4] BIST
-                                done, [5] BIST failed, [6] oversize bucket
-                                seen
-0x04     ``BIST_RESULT``  RO    [11:0] fail per macro: [3:0] staging,
-                                [7:4] sort buffers, [11:8] table;
-                                [16] done
-0x05     ``REPLACEMENTS`` RO    table replacements of a valid way
-0x06     ``OVERSIZE``     RO    buckets dropped for size
-0x07     ``DUPLICATES``   RO    indices emitted on ``duplicate_out``
-0x08     ``BUCKETS``      RO    buckets sorted, empty ones included
-0x09     ``RECORDS``      RO    records accepted on ``record_in``
-0x40+i   ``SPLIT[i]``     RW    split point i, i = 0 to 62
-=======  ===============  ====  ============================================
+=======  ================  ====  ============================================
+address  name              type  contents
+=======  ================  ====  ============================================
+0x00     ``IDENT``         RO    32'h5348_4D01
+0x01     ``PARAMS``        RO    [3:0] K, [7:4] merge passes a bucket,
+                                 [15:8] buckets (64)
+0x02     ``CONTROL``       WO    [0] flush, [1] clear duplicate table,
+                                 [2] start memory BIST, [3] clear status
+                                 bit 6; reads 0
+0x03     ``STATUS``        RO    [0] idle, [1] flush running, [2] table
+                                 clear running, [3] BIST running, [4] BIST
+                                 done, [5] BIST failed, [6] oversize bucket
+                                 seen
+0x04     ``BIST_RESULT``   RO    [11:0] fail per macro: [3:0] staging,
+                                 [7:4] sort buffers, [11:8] table;
+                                 [16] done
+0x05     ``REPLACEMENTS``  RO    table replacements of a valid way
+0x06     ``OVERSIZE``      RO    buckets dropped for size
+0x07     ``DUPLICATES``    RO    indices emitted on ``duplicate_out``
+0x08     ``BUCKETS``       RO    buckets sorted, empty ones included
+0x09     ``RECORDS``       RO    records accepted on ``record_in``
+0x40+i   ``SPLIT[i]``      RW    split point i, i = 0 to 62
+=======  ================  ====  ============================================
 
 Counters wrap at 2^32 and clear on a core reset. A write to ``CONTROL`` is
 taken whole or refused whole. With several bits set it does each of them,
 except that a BIST start together with a flush or a clear is REFUSED. A
-refused write does nothing, bit 3 included. The block is idle (``STATUS[0]``) when
-no record is staged or in flight, no bucket is held in a sort buffer, the
-duplicate marker is empty and neither ``record_in_tvalid`` nor
-``bucket_in_tvalid`` is high.
+refused write does nothing, bit 3 included. The block is idle
+(``STATUS[0]``) when no record is staged or in flight, no bucket is held in a
+sort buffer, the duplicate marker is empty and neither ``record_in_tvalid``
+nor ``bucket_in_tvalid`` is high.
 
 A BIST start is REFUSED unless the block is idle, and the block is not idle
 while BIST runs. From a BIST start until the next core reset,
@@ -370,5 +369,5 @@ Test ports
 ----------
 
 With ``test_mode`` low, ``scan_enable`` must be low and ``scan_out`` has no
-meaning.
-Scan operation is described in the Shofar-SMD specification, section Scan.
+meaning. Scan operation is described in *Shofar-SMD specification*, section
+Scan.

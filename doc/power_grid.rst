@@ -15,8 +15,9 @@ Bumps
 
 The bumps sit on a 50 um pitch with the first at (25, 25) um from the block
 origin. A bump carries ``VDD`` where its column and row indices add up to an
-even number and ``VSS`` otherwise, and each has a 16 um landing pad. On the
-first-estimate outline of 284 x 142 um that gives six columns and three rows:
+even number and ``VSS`` otherwise, and each has a 16 um landing pad. The
+measured die of 318.1 x 161.2 um lies under six columns and three rows of
+whole pads:
 
 ======  ======  ======  ======  ======  ======  ======
 y (um)  x = 25  75      125     175     225     275

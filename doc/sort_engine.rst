@@ -1,5 +1,5 @@
-Sort engine
-===========
+Shofar-SMD sort engine
+======================
 
 ``sort_engine`` takes whole buckets back from the DMA on ``bucket_in``, sorts
 each one by key and streams it to the duplicate marker. A bucket holds up to
@@ -9,11 +9,12 @@ one buffer and writes the other, and the last pass sends its output on to
 ``duplicate_mark`` instead of writing it back. While that last pass streams,
 the next bucket loads into the buffer the pass is not reading. What the
 outside sees is fixed by *Shofar-SMD interface*, section Bucket loading and
-sorting. This note explains how the hardware gets there.
+sorting.
 
 The merge tree has ``K`` leaves and ``K - 1`` nodes, where ``K`` is
 ``MERGE_WAYS`` in ``shofar_pkg``. Any value from 4 to 8 works, and the RTL
-derives everything else from it. The examples below use ``K = 8``.
+derives everything else from it. The block is built with ``K = 4``, and the
+examples below use ``K = 8`` to keep them short.
 
 ========================  =====================================================
 module                    job
@@ -164,9 +165,10 @@ Empty runs
 ~~~~~~~~~~
 
 A run can be empty. It happens in the last group of a partial bucket, and at
-``K`` of 5, 6 or 7 even for a full bucket, since 512 is not a power of ``K``
-(for example ``512 = 7 * 73 + 1``, so the last pass-1 group at ``K = 7`` has
-one record and six empty runs). A node can only close its output run once both
+``K`` of 4 to 7 even for a full bucket, since 512 is not a power of ``K``.
+At ``K = 4`` the last pass has two runs of 256 records and two empty leaves,
+and at ``K = 7`` the last pass-1 group has one record and six empty runs
+(``512 = 7 * 73 + 1``). A node can only close its output run once both
 inputs have ended, and an empty run has no record to carry the end flag. So
 ``leaf_fetch`` sends a flag-only end-of-run token for every leaf with no run
 in a group, and a node takes a token as the end of that input's run.
@@ -280,26 +282,14 @@ from seeing ``sorted_ready`` directly.
 Timing of a bucket
 ------------------
 
-At ``K = 8`` with every output ready and the DMA streaming without gaps, a
-full bucket runs like this in steady state:
-
-=========  ==================  ====================================================
-pass       cycles, start to    first record out of the root
-           next start
-=========  ==================  ====================================================
-1          524                 11 cycles after the start (8 leaves need 4 cycles
-                               of reads on two macros, 4 more to the leaf heads,
-                               3 levels of nodes)
-2          529                 15 cycles after the start
-3 (last)   529                 15 cycles after the start
-=========  ==================  ====================================================
-
-Passes 2 and 3 start later than pass 1 because every run in them begins at an
-even record, so all eight leaves want macro 0 for their first read. The
-bucket takes 1,582 cycles, or 527.3 a pass, against the specification's 538.
-The next bucket loads during the last pass. Its 256 beats take about 260
-cycles, well inside the 529 available, so it is waiting when the last pass
-ends.
+With every output ready and the DMA streaming without gaps, a full bucket at
+``K = 4`` takes 2,612 cycles in the top-level workload run, or 522 a pass
+against the specification's 538. Each pass needs a few cycles beyond its 512
+records to fill the leaves and the tree. Passes after the first start a
+little later, because every run in them begins at an even record, so all
+leaves want macro 0 for their first read. The next bucket loads during the
+last pass. Its 256 beats take about 260 cycles, well inside the pass, so it
+is waiting when the last pass ends.
 
 Clock gate, reset, BIST and test mode
 -------------------------------------
@@ -399,8 +389,8 @@ four-state Icarus run, one-cycle       every output known, and unknown
 reset from an unknown state            ``sorted_last``, ``sorted_empty`` and
                                        ``bist_fail`` with the tail reset to
                                        zero
-top-level testbench at ``K = 8``       all twelve runs pass, workload reports
-                                       1,582 cycles a bucket
+top-level testbench at ``K = 4``       all twelve runs pass, workload reports
+                                       2,612 cycles a bucket
 =====================================  =======================================
 
 Throughput from the unit bench, in cycles a pass (mean of the last three of
@@ -418,6 +408,6 @@ six full buckets):
 
 Falling keys are the slowest case, because the tree drains one leaf after
 another and every leaf starts its run from the back of the arbitration. The
-local runs used behavioural models of the two kit cells in the RTL
-(``ICGx1_ASAP7_75t_R``, ``AO22x2_ASAP7_75t_R``). Nothing has been run on a
-netlist yet, and no scan run includes this unit.
+unit runs used behavioural models of the two kit cells in the RTL
+(``ICGx1_ASAP7_75t_R``, ``AO22x2_ASAP7_75t_R``). The unit bench has not been
+run on a netlist.

@@ -3,8 +3,8 @@ Shofar-SMD specification
 
 Shofar-SMD is the coordinate sorter and duplicate marker of one memory
 channel in our sequencing secondary-analysis accelerator. It is a single
-hardened ASAP7 block, ``shofar_smd``, clocked at 1.0 GHz, with about 49,000
-placed cells and 12 SRAM macros. The die carries two copies of the block, one
+hardened ASAP7 block, ``shofar_smd``, clocked at 1.0 GHz, with 12 SRAM macros
+and about 82,000 placed cells. The die carries two copies of the block, one
 per memory channel, and this document covers one of them.
 
 Aligned-record descriptors come in from the west and are sorted into 64
@@ -42,12 +42,11 @@ buffer. The last pass skips the write-back and streams the bucket into
 ``duplicate_mark``, while the next bucket loads into the buffer that the pass
 is not reading.
 
-For example, a 300-record bucket at ``K = 8`` enters as 300 runs of one
-record. Pass 1 leaves 38 runs (37 of eight and one of four), pass 2 leaves
-five runs (four of 64 and one of 44), and pass 3 merges those five. Leaves 5
-to 7 have no run in pass 3, so ``leaf_fetch`` sends each of them an empty
-end-of-run token and the tree finishes normally. The number of passes
-doesn't depend on the bucket's size.
+For example, a 300-record bucket at ``K = 4`` enters as 300 runs of one
+record, and the five passes leave 75, 19, 5, 2 and 1 runs. In the last pass
+only leaves 0 and 1 have a run (256 and 44 records), so ``leaf_fetch`` sends
+leaves 2 and 3 an empty end-of-run token each and the tree finishes
+normally. The number of passes doesn't depend on the bucket's size.
 
 ``duplicate_mark`` looks up each pair at its leftmost mate, hashes the
 signature into a 4-way table of 128 sets, keeps the better record and emits
@@ -92,17 +91,18 @@ and test multiplexers. Clock and reset cells sit behind ``clock_mux``,
 scan phase counter. SRAM inputs come straight from registers and SRAM
 outputs go straight into registers, apart from the wrapper multiplexers.
 
-The units are described in *Binner*, *Sort engine*, *Duplicate marker* and
-*Control*.
+The units are described in *Shofar-SMD binner*, *Shofar-SMD sort engine*,
+*Shofar-SMD duplicate marker* and *Shofar-SMD control, clocks and resets*.
 
 Record format
 -------------
 
 A record is 128 bits, with the fields given in *Shofar-SMD interface*,
 section Record format. Keys are genome-linear coordinates that include the
-reference, and the signature therefore needs no separate reference field. Bit 0 of the index is the read's number within its pair.
-The duplicate marker uses it to pick one mate when both mates have the same
-position and orientation.
+reference, and the signature therefore needs no separate reference field.
+Bit 0 of the index is the read's number within its pair. The duplicate
+marker uses it to pick one mate when both mates have the same position and
+orientation.
 
 Throughput
 ----------
@@ -123,10 +123,10 @@ is 537.6). A bucket takes ``ceil(log_K 512)`` passes.
 =====  ============  ===========  ==================
 
 Loading overlaps the last pass. In steady state, with all outputs ready,
-successive buckets leave at most ``passes x 538`` cycles apart. The other
-streams have room to spare at ``K = 8``:
+successive buckets leave at most ``passes x 538`` cycles apart. The block
+uses ``K = 4`` (see Sizing), and the other streams have room to spare:
 
-* ``bucket_in`` needs 256 beats a bucket, 16% of its 1,614 cycles.
+* ``bucket_in`` needs 256 beats a bucket, 10% of its 2,612 cycles.
 * ``sorted_out`` is busy for 512 of those cycles.
 * ``stage_out`` carries eight records in four beats, so at full ingest it is
   busy half the time.
@@ -136,17 +136,18 @@ while ``stage_out_tready`` is high. Eight records of a bucket cost 14 staging
 accesses: four plain writes, three read-modify-writes (a read and a write
 each) for the upper halves, and four reads for the burst. At one record a
 cycle macros 0 to 2 are each busy on half their cycles and macro 3 on a
-quarter. Ingest stalls only when accesses to one macro collide in a cycle, for example
-a burst read-back and a read-modify-write on macro 0. The 98% target leaves
-two cycles in a hundred for such collisions. Fill counters and words in
+quarter. Ingest stalls only when accesses to one macro collide in a cycle,
+for example a burst read-back and a read-modify-write on macro 0. The 98%
+target leaves two cycles in a hundred for such collisions. Fill counters and words in
 flight are forwarded, because consecutive records often fall in one bucket.
 
 Sizing
 ------
 
-The number of merge ways ``K`` is the block's sizing parameter. It can be 4 to
-8, and ``PARAMS[3:0]`` reports it. The plan assumed ``K = 8`` at about 49,000
-placed cells (about 14,000 flops and 35,000 other cells, some 8,000 um2 of
+The number of merge ways ``K`` is the block's sizing parameter
+(``MERGE_WAYS`` in ``shofar_pkg``). It can be 4 to 8, and ``PARAMS[3:0]``
+reports it. We first assumed ``K = 8`` at about 49,000 placed cells (about
+14,000 flops and 35,000 other cells, some 8,000 um2 of
 cell area).
 
 The first synthesis of the whole block (the flow's ``synth`` stage, ASAP7 LVT
@@ -162,14 +163,13 @@ and RVT at SS) measured this:
 The cycle counts come from the ``workload`` bench run. Both values of ``K``
 keep well inside the goal of 538 cycles a pass (527 and 522). The sort
 engine alone is 42,300 cells at ``K = 8`` and 23,700 at ``K = 4``, most of it
-leaf FIFOs, so ``K = 4`` is the value nearest the planned size and the block
-uses it. The rest of the block is larger than the plan assumed: the binner
-holds about 10,200 flops (split points, wrapper registers, three burst
-buffers and the pending writes that keep ingest at 99%), against a plan that
-left it about half that. The cell count therefore sits above the plan's
-49,000 at every ``K``, and the outline is sized from the measured area, not
-from the plan's estimate. The synthesized count stays below the
-specification's limit of 97,500 cells.
+leaf FIFOs, so ``K = 4`` is the value nearest the first estimate and the
+block uses it, with five passes and 522 cycles a pass. The binner is also
+larger than first assumed. It holds about 10,200 flops (split points, wrapper
+registers, three burst buffers and the pending writes that keep ingest at
+99%), about twice the estimate. The cell count therefore sits above 49,000
+at every ``K``, and the outline is sized from the measured area. The
+synthesized count stays below the specification's limit of 97,500 cells.
 
 Clocks
 ------
@@ -269,19 +269,24 @@ Modes
 ==========  ==========================  ===============================================
 mode        clocks                      case analysis
 ==========  ==========================  ===============================================
-func        ``core_clk``, ``ring_clk``  ``test_mode`` 0, ``scan_enable`` 0, BIST
-                                        paths timed
-bist        ``core_clk``, ``ring_clk``  ``test_mode`` 0, ``scan_enable`` 0, BIST
-                                        select 1
+func        ``core_clk``, ``ring_clk``  ``test_mode`` 0
+bist        ``core_clk``, ``ring_clk``  as func
 shift       ``test_clk``                ``test_mode`` 1, ``scan_enable`` 1
-capture     ``test_clk``                ``test_mode`` 1, ``scan_enable`` 0
+capture     ``test_clk``                ``test_mode`` 1
 ==========  ==========================  ===============================================
+
+``scan_enable`` is low in func, bist and capture but carries no case there. A
+case of 0 makes every shift-group gate's enable constant, and OpenSTA then
+passes no clock edge through the gates, so no register behind them would be
+timed. Left free, these modes also time the shift paths, which only adds
+paths. The BIST select carries no case either. Func therefore times the paths
+from the BIST controller to the wrapper multiplexers, and bist reads the func
+constraints unchanged.
 
 All ports are constrained in all four modes. In shift and capture each port has
 a 1.0 ns tester budget on ``test_clk``, or on the ring root's generated clock
 for ring ports. In func and bist the scan ports have a 0.5 ns budget on
-``core_clk``. Func mode leaves the BIST select free, so the paths from the
-BIST controller to the wrapper multiplexers are timed there.
+``core_clk``.
 
 Shift is timed as if each group gate passed each ``test_clk`` edge. That is
 conservative for setup and exact for hold inside a group, and no multicycle
@@ -293,9 +298,9 @@ Scan
 The block has full scan with 16 chains in four shift groups of four chains.
 The groups are four bands from west to east. The bands hold equal flop
 counts and therefore differ in width. Inside a band the chains are ordered by
-placement, and their lengths are within 2% of each other. At the planned 14,000 flops a
-chain holds about 875 flops, and a load takes ``4 x 875`` shift edges, or
-8.75 us at 400 MHz.
+placement, and their lengths are within 2% of each other. The current
+netlist has 19,329 scan flops, so a chain holds 1,208 or 1,209 flops and a
+load takes ``4 x 1,209`` shift edges, or 12.1 us at 400 MHz.
 
 Flops are swapped to ``SDFH`` cells, which have only a QN output, so each flop
 inverts the chain. Whether a chain returns ``scan_in`` true or inverted
@@ -385,23 +390,24 @@ macro                      use           count  size (um)        area (um2)  inp
 
 With about 8,000 um2 of standard cells the core needs
 ``(12,966 + 8,000) / 0.52``, about 40,300 um2, which at 2:1 gives a first
-estimate of 284 x 142 um. The first synthesis sets the real figure, and the
-outline is fixed at RTL freeze.
+estimate of 284 x 142 um. The synthesized netlist holds 12,602 um2 of cells
+at scan size, which gives the measured core of 313.7 x 156.9 um (die
+318.1 x 161.2 um) at 52% utilization. The outline is fixed at RTL freeze.
 
 ===================  ===========================================================
 region               contents
 ===================  ===========================================================
-north-west           four staging macros in a 2x2 block flush with the north
-                     edge, pin edges facing a shared channel that holds the
-                     staging data path, ingest and bucket map between the
-                     block and the west edge
-north, centre-east   four sort-buffer macros in a row flush with the north
-                     edge, mirrored in pairs so pin edges share channels,
-                     bucket loader under the ``bucket_in`` pins, leaf fetch
-                     and merge tree below the row
-north-east           four table macros spread along the east side, pin edges
-                     facing the duplicate marker, output logic next to the
-                     east edge
+north-west           four staging macros in two columns of two, flush with
+                     the north edge, pin edges facing a shared channel that
+                     holds the staging data path. Ingest and the bucket map
+                     lie between them and the west edge.
+north centre         four sort-buffer macros in a row flush with the north
+                     edge, mirrored in pairs so pin edges share channels.
+                     The bucket loader lies under the ``bucket_in`` pins,
+                     leaf fetch and the merge tree below the row.
+north-east           four table macros in two columns of two, pin edges
+                     facing a shared channel that holds the duplicate
+                     marker, output logic next to the east edge
 south band           pass-through with its two flop columns, ring node,
                      registers, BIST controller, clock muxes and phase
                      counter at the south centre
@@ -415,21 +421,13 @@ which has 1,462 tracks there. For the same reason the split points live in
 ``bucket_map`` and are loaded over a narrow port, rather than run as a
 2,016-bit bus from the south centre.
 
-The fakeram views ask for 50 ps of hold on each input, which takes about
-five small buffers an input at the fast corner. Five
-``BUFx2`` cells are 0.36 um2, so the 264 inputs on a staging macro's 46.8 um
-pin edge need about 96 um2, or 4 um of channel width at 50% fill. The macro's
-input and output registers (520 ``SDFHx1`` cells, about 190 um2) add another
-8 um. The channel in front of each pin edge is sized for these before
-any other logic is placed in it.
-
-The pass-through's two flop columns are placed by script at about one third
-and two thirds of the width (95 and 189 um on the first estimate). That splits
-the 284 um run into three segments of about 95 um, against 470 ps for the
-input segment, 970 ps between the columns and 470 ps for the output segment.
-Each column holds 528 flops, about 190 um2.
-
-The regions, channels and pin placement are worked out in *Floorplan*.
+Each pin edge faces a channel sized for the macro's hold buffers (the fakeram
+views ask for about 50 ps of hold on every input, some five small buffers an
+input) and for the logic that works the macro. The pass-through's two flop
+columns are placed by script at one third and two thirds of the core width.
+Each span is then about 105 um, against 470 ps inside the block for the input
+and output spans and a whole period between the columns. The regions,
+channels and pin placement are worked out in *Shofar-SMD floorplan*.
 
 Power
 -----
@@ -449,8 +447,8 @@ array at a 50 um pitch. We assume that the block's origin lies on that grid
 with the first bump at (25, 25) um, and that bump ``(i, j)`` sits at
 ``(25 + 50i, 25 + 50j)`` um and is VDD when ``i + j`` is even. Each bump has a
 16 um landing pad, and IR analysis feeds each rail at the M9 points under its
-pads. On the 284 x 142 um estimate that gives six columns and three rows, 18
-bumps with nine per rail. For example (25, 25) and (75, 75) are VDD, while
+pads. The measured die lies under six columns and three rows of whole pads,
+18 bumps with nine per rail. For example (25, 25) and (75, 75) are VDD, while
 (75, 25) and (25, 75) are VSS.
 
 The IR limit is 3% per rail at 1.25 times each peak load. Static drop is
@@ -482,7 +480,8 @@ Staggering keeps the shift peak down. A quarter of the flops take each
 ``test_clk`` edge. Each flop then shifts at 100 MHz, and the current steps are
 2.5 ns apart. Random data still toggles about half of a group's flops and
 their logic at each shift, and the shift peak may bind instead of the
-functional one. Both are signed off. The grid is described in *Power grid*.
+functional one. Both are signed off. The grid is described in *Shofar-SMD
+power grid*.
 
 Production test
 ---------------
@@ -541,4 +540,4 @@ buckets in steady state, all outputs ready), ``FIGURE merge_passes``,
 ``FIGURE ingest_pct`` and ``FIGURE channel_latency``. The SRAM timing rests on
 the fakeram views, which have a typical corner only and a 218 ps clock to
 output, so slack on SRAM paths and all IR and power figures are estimates.
-How each test and run is set up is in *Verification*.
+How each test and run is set up is in *Shofar-SMD verification*.

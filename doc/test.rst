@@ -6,10 +6,10 @@ flop except the reset synchronizers and the shift-phase counter is an
 ``SDFH`` scan flop. After placement, ``flow/scan_stitch.tcl`` hangs each flop
 on the clock of its shift group and stitches the flops into 16 chains, four
 to a group. The memory BIST runs March C- on all 12 SRAMs at ``core_clk``
-and is started and read through the ring. This document explains both, and
-the project's own checks that cover them together with the other targets
-that ``signoff`` does not measure. The shift timing at the ports is given
-in the *Shofar-SMD specification*, section Scan, and is not repeated here.
+and is started and read through the ring. The project's own checks, which
+cover these and the other targets that ``signoff`` does not measure, are
+described at the end. The shift timing at the ports is given in
+*Shofar-SMD specification*, section Scan.
 
 Shift groups
 ------------
@@ -21,13 +21,14 @@ behind ``u_shift_phase.u_ring_gate``, which opens with group 2. Its flops
 therefore count towards group 2 wherever they are placed, and band 2 takes
 that many fewer core flops. The core flops are sorted by their placed x and
 cut at the counts that leave every group with a quarter of all scan flops.
-On the trial placement, for example, 23,184 scan flops gave 5,796 a group,
-and the core flops of the bands ran from x = 3.1, 100.0, 158.6 and 242.8 um.
+On the placement at ``K = 4``, for example, 19,329 scan flops gave 4,832 or
+4,833 a group, and the core flops of the bands ran from x = 2.9, 86.3, 117.6
+and 226.1 um.
 
 The RTL puts whole units on one group clock, following the planned bands
 (the binner on group 0, the sort engine on group 1 and so on). Placement
-doesn't keep to those lines, so the stitch stage moves every flop's clock pin to the clock of the band that it was
-placed in. A flop behind a functional clock gate stays behind that gate.
+doesn't keep to those lines, so the stitch stage moves every flop's clock
+pin to the clock of the band that it was placed in. A flop behind a functional clock gate stays behind that gate.
 Where a gate's flops fall into more than one band, the gate stays in the
 band that holds most of them and is copied into each other band, with the
 same enable and test enable, and the flops of that band move to the copy.
@@ -35,7 +36,7 @@ A gate below another gate is copied the same way, hanging from its parent's
 copy in the same band. Every flop's clock thus passes its own band's group
 gate and nothing else that shifts. A copy is named after its original with
 ``_band`` and the band number (``u_sort_engine.u_clock_gate.u_cell_band2``).
-The trial placement needed 44 copies and moved 6,877 clock pins.
+The placement at ``K = 4`` needed 98 copies and moved 5,817 clock pins.
 
 Chains
 ------
@@ -48,12 +49,12 @@ by the clock net they hang on, and each net's flops form one segment of the
 chain. Segments follow each other from west to east. A segment is walked in
 a serpentine over horizontal strips of about ``sqrt(3 A / n)``, for ``n``
 flops over an area ``A``, starting from the corner nearest the end of the
-segment before. On the trial placement this came to about 2.4 um of scan
-wire a flop.
+segment before. On the placement at ``K = 4`` this came to about 2.5 um of
+scan wire a flop.
 
 ``SDFH`` has only a ``QN`` output and every flop inverts the bit it shifts.
-A chain of ``L`` flops returns ``scan_in`` inverted when ``L`` is odd. The
-trial chains held 1,449 flops each, so all of them inverted. The parity of
+A chain of ``L`` flops returns ``scan_in`` inverted when ``L`` is odd. At
+``K = 4`` chain 15 holds 1,209 flops and inverts, and the others hold 1,208. The parity of
 each chain is written to the chain description, and the patterns and the
 shift simulation take it from there.
 
@@ -62,9 +63,9 @@ and each ``scan_out`` port is driven by one from the chain's last flop
 (``scan_out_buffer_C``). The RTL ties ``scan_out`` low, so the stage takes
 the ports off their tie net first. Synthesis can name a shared tie-low net
 after ``scan_out[0]`` while it also feeds other pins, among them the test
-enables of the group gates. We saw a netlist written after stitching read
-that net back as the port, which opened the group gates at random in the
-shift simulation. The stage therefore renames any net that carries a
+enables of the group gates. A netlist written after stitching then reads
+that net back as the port, and in the shift simulation the group gates
+opened at random. The stage therefore renames any net that carries a
 port's name without reaching that port.
 
 A synchronizer's first stage can go metastable, so it never ends a chain.
@@ -82,18 +83,18 @@ latch closes before the new bit arrives and holds the old one through the
 high phase. The flop after it can therefore take its edge up to half a
 cycle (1.25 ns) later without catching the new bit. A lockup adds no shift
 stage, because the bit passes the latch within the same cycle. The latches
-are named ``scan_lockup_C_N``, the ``N``-th of chain ``C``, and the trial
-placement needed 291. Group 0 needs most of them, because the 63 split
-points of the bucket map each have their own gate.
+are named ``scan_lockup_C_N``, the ``N``-th of chain ``C``, and the
+placement at ``K = 4`` needed 330. Groups 0 and 1 need most of them, because
+they hold the binner, whose 63 split points each have their own gate.
 
 Shifting
 --------
 
-The shift simulation drives the ports as the specification's table for the
-Scan section requires. Edge 1 is the first ``test_clk`` edge after
-``scan_enable`` rises, and group ``g`` shifts on edges ``4i + g + 1``. A load of
-1,449-flop chains therefore takes 5,796 edges, or 14.5 us at 400 MHz, and
-the four groups' current steps are 2.5 ns apart. For example, chain 9 is in
+The shift simulation drives the ports as the table in *Shofar-SMD
+specification*, section Scan, requires. Edge 1 is the first ``test_clk``
+edge after ``scan_enable`` rises, and group ``g`` shifts on edges
+``4i + g + 1``, so the four groups' current steps are 2.5 ns apart. For
+example, chain 9 is in
 group 2 and shifts on edges 3, 7, 11 and so on. Its bit 0 is on
 ``scan_in[9]`` before ``scan_enable`` rises, and its bit 1 is applied after
 edge 3 and taken on edge 7. After ``L`` shifts the first bit reaches
@@ -134,7 +135,7 @@ the four macros of each kind at once, and the sort buffers take longest at
 and reads ``BIST_RESULT`` (address 4). A clean run reads ``0x00010000``,
 with the done bit 16 set and no fail bit in [11:0]. ``STATUS[5]`` is set
 whenever a fail bit is. The controller's sequence is described in
-*Shofar-SMD control*, section Memory BIST.
+*Shofar-SMD control, clocks and resets*, section Memory BIST.
 
 The BIST simulation makes two runs of one netlist after both resets. The
 first must pass all 12 macros. The second forces bit 37 of the read data
@@ -198,9 +199,7 @@ The data buses, the pass-through and ``scan_out`` are left out.
 
 The merge check finds each node by the compare nets that ``merge_node``
 keeps (``half_less`` and ``half_equal``) and reads the func SDC through the
-flow's own procedures. The case on ``scan_enable`` moves to the scan flops,
-since OpenSTA passes no rising edge through a group gate whose enable is
-held. The clock check measures ``core_clk`` and ``ring_clk`` in func, and
+flow's own procedures. The clock check measures ``core_clk`` and ``ring_clk`` in func, and
 ``test_clk`` and the ring root's test clock in shift. It takes each flop's
 clock arrival midway between early and late, leaves out clock gates and
 lockup latches, and also prints the utilization, counted as in the
@@ -230,11 +229,11 @@ clock figures       quick tree without balancing                    ``core_clk``
 Status
 ------
 
-The flow has no final netlist yet. The stitch stage and the checks have
-been run on a trial placement of the flow (``3_place.odb`` with 23,184 scan
-flops and the merge tree at eight ways), stitched and written out as a
-netlist. The clock check needs a built tree, which the flow has not made
-yet, and was run only on a quick tree of an earlier netlist.
+The flow has no final netlist yet. The stitch stage has run on the
+placement at ``K = 4`` (the figures above), but the checks have been run only
+on an earlier trial placement with the merge tree at eight ways (23,184 scan
+flops), stitched and written out as a netlist. The clock check was run only
+on a quick tree of an earlier netlist.
 
 ==============  ======================================  ==============================================
 check           run on                                  result

@@ -3,8 +3,8 @@ Shofar-SMD verification
 
 The block is checked by one self-checking testbench, ``shofar_smd_tb`` in
 ``tb/shofar_smd_tb.sv``, which instantiates ``shofar_smd`` as ``dut`` and
-drives only its ports. It was written from the interface document and the
-plan, not from the RTL. Every output stream is compared against a reference
+drives only its ports. It was written from *Shofar-SMD interface* and
+*Shofar-SMD specification*, not from the RTL. Every output stream is compared against a reference
 model, ``model/shofar_model.sv``, which is a SystemVerilog package of classes
 that the bench calls as beats are accepted. The bench uses no DPI, writes no
 files and reads none, and overrides no parameter.
@@ -61,8 +61,8 @@ check                       rule
 ==========================  ================================================
 ``stage_out``               every accepted beat equals the model's next
                             beat in ``tdest``, ``tkeep``, ``tlast`` and every
-                            byte whose ``tkeep`` bit is set; a beat with
-                            nothing expected is an error
+                            byte whose ``tkeep`` bit is set. A beat with
+                            nothing expected is an error.
 flush order                 no record is accepted on ``record_in`` while a
                             beat of a flush is still expected, and the
                             partial bursts follow every full burst caused
@@ -86,7 +86,7 @@ ring responses              one response per request, addressed to the
 ring forwarding             every packet for another node leaves unchanged,
                             in order, sampled exactly two ``ring_clk`` edges
                             after the edge that took it in, also during a
-                            ring reset; no packet for this node leaves
+                            ring reset. No packet for this node leaves.
 drain                       at the end of each step every expected beat has
                             been seen within a cycle limit
 ==========================  ================================================
@@ -118,8 +118,8 @@ Runs
 The runs are the plusargs entries of the bench in ``design.json``. Every
 run but ``shift_load`` starts with both resets asserted, releases the ring
 and then the core, and waits for the 128-cycle table sweep. The last
-column names the findings of the plan review (R1 to R13) or the rules of
-the interface document that a run covers.
+column names the findings of *Shofar-SMD design review* or the rules of the
+interface that a run covers.
 
 ==================  ==================================================  =================
 run                 drives and checks                                   covers
@@ -208,8 +208,8 @@ run                 drives and checks                                   covers
                     3.
 ==================  ==================================================  =================
 
-The block's K is read from ``PARAMS``, so the 512-record bucket also
-covers the empty runs of review finding R1 when K is not 8.
+The block's ``K`` is read from ``PARAMS``. At ``K = 4`` the 512-record
+bucket also covers the empty runs of design review finding R1.
 
 Figures
 -------
@@ -252,8 +252,9 @@ The bench cannot see inside the block, so a few rules are checked only
 through their effects. The table sweep after a reset is seen as a fresh
 run's duplicates, not as the sweep itself. The CORE_RESET window of the ring
 side is not measured, since either answer is allowed near a core reset. The
-limit of four waiting ring responses is not exercised, and neither is a ``CONTROL`` flush that reaches
-the core while another flush is running, because the interface document
-does not give its outcome. Scan chains are not checked by the shift run,
+limit of four waiting ring responses is not exercised. Neither is a
+``CONTROL`` flush that reaches the core while another flush is running. The
+interface merges it into the running flush, but the bench can't see when the
+write reaches the core. Scan chains are not checked by the shift run,
 because they are stitched after placement, and memory BIST is run only on
 the fakeram simulation models, which never fail.

@@ -48,8 +48,8 @@ func     118.0 mW (3 W/mm2 over the whole core)     68 mW       186 mW      266 
 shift    22.2 mW (4 x 5.56 mW)                      0           22.2 mW     32 mA
 =======  =========================================  ==========  ==========  =======
 
-For the functional peak we applied the plan's 3 W/mm2 to the whole core and
-spread it over the 22,810 um2 of rows, which puts 5.2 W/mm2 in the rows. That
+For the functional peak we applied the specification's 3 W/mm2 to the whole
+core and spread it over the 22,810 um2 of rows, which puts 5.2 W/mm2 in the rows. That
 is the 19 mA a bump of design review R4 plus the SRAMs on top, so it is on the
 safe side. The SRAMs draw 7 mW per fakeram_256x128, 6 mW per fakeram7_64x256
 and 4 mW per fakeregfile_128x64 at their sites.
@@ -148,8 +148,8 @@ Not checked
   file now holds the stand-in's points, which fall on the M9 straps of both
   outlines because the straps follow the bump grid.
 * The 0.09% margin on the flow's floorplan rests on a cell load that is
-  already 1.7 times the plan's density over the rows. If the first workload
-  confirms it, the next step is M6 at 0.416 um (about 0.05%, for 5% more of
+  already 1.7 times the specification's density over the rows. If the first
+  workload confirms it, the next step is M6 at 0.416 um (about 0.05%, for 5% more of
   the M6 tracks).
 * The comparison runs 2, 3, 4 and 6 used 6.3 ohm for a V7 cut instead of the
   platform's 8.2. The before and after runs were repeated with 8.2 and moved

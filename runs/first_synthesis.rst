@@ -12,14 +12,15 @@ RTL at commit 14030f9 with the planned ``K = 8``, and again with ``K = 4``.
 4      79,826  19,336  11,300           2,612 cycles a bucket, 5 passes
 =====  ======  ======  ===============  =======================================
 
-Both counts include about 6,300 buffers from ABC. The plan had put the whole
-block at about 49,000 placed cells and 14,000 flops. The sort engine's leaf
-FIFOs make most of the difference between the two values of ``K`` (42,300
-cells for the sort engine at ``K = 8``, 23,700 at ``K = 4``), and the binner,
-at about 38,700 cells and 10,200 flops, is twice what the plan left it.
-``K = 4`` is the value nearest the plan, so the block uses it. Throughput
+Both counts include about 6,300 buffers from ABC. The specification had
+estimated the whole block at about 49,000 placed cells and 14,000 flops. The
+sort engine's leaf FIFOs make most of the difference between the two values
+of ``K`` (42,300 cells for the sort engine at ``K = 8``, 23,700 at ``K = 4``),
+and the binner,
+at about 38,700 cells and 10,200 flops, is twice what the estimate left it.
+``K = 4`` is the value nearest the estimate, so the block uses it. Throughput
 stays inside the goal of 538 cycles a pass at both values (527 and 522).
 
 The synthesized count at ``K = 4`` is below the specification's limit of
-97,500 cells. The plan's figure of 49,000 placed cells is not reached at any
-``K``; the outline was therefore sized from the measured area.
+97,500 cells. The estimate of 49,000 placed cells is not reached at any
+``K``, so the outline was sized from the measured area.

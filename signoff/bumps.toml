@@ -1,5 +1,5 @@
 # Feed points under the top-level bumps, written by scripts/bump_sources.py.
-# Die 284 x 142 um, 9 VDD and 9 VSS bumps at 50 um,
+# Die 318.06 x 161.19 um, 9 VDD and 9 VSS bumps at 50 um,
 # points 3.2 um apart on every own-net M9 strap under each 16 um pad.
 [power]
 sources.VDD = [

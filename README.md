@@ -11,7 +11,7 @@ copies, one per channel.
 ![placed block](runs/3_place.png)
 
 The block is **not signed off**. The table below gives the measured figures
-and the run that made each; `signoff/pending` lists every open item.
+and the run that made each.
 
 | target | bar | measured | run, commit | state |
 |---|---|---|---|---|
@@ -19,10 +19,10 @@ and the run that made each; `signoff/pending` lists every open item.
 | ingest | at least 98% | 99.3% | bench workload, cf8768e | met |
 | pass-through latency | exactly 2 cycles | 2 | bench workload, cf8768e | met |
 | bench, coverage, mutants | every run passes, 90% lines and branches, 85% and 70% of mutants | 12 of 12 runs; 99.0% lines, 98.1% branches; 29 of 30 and 19 of 20 | signoff, cf8768e | met |
-| setup, func and bist, SS | slack at least 0 after routing | -26.6 ps at placement | runs/placement.rst, 467d33a | open |
-| hold, every mode, SS and FF | slack at least 0 | +10.8 ps at placement, ideal clocks | runs/placement.rst, 467d33a | open |
-| IR drop, both peaks | at most 2.4% at the peak load | 1.51% VDD, 1.71% VSS, early estimate | runs/early_ir.rst | open |
-| SLVT share | at most 25% of cells | 0% at placement | runs/placement.rst, 467d33a | open |
+| setup, func and bist, SS | slack at least 0 after routing | -26.6 ps at placement | placement at K = 4, 467d33a | open |
+| hold, every mode, SS and FF | slack at least 0 | +10.8 ps at placement, ideal clocks | placement at K = 4, 467d33a | open |
+| IR drop, both peaks | at most 2.4% at the peak load | 1.51% VDD, 1.71% VSS, early estimate | early static IR analysis | open |
+| SLVT share | at most 25% of cells | 0% at placement | placement at K = 4, 467d33a | open |
 | merge compare and select | one cycle, no exception | not run on the final netlist | | open |
 | 16 chains within 2%, lockups | own scan simulation | not run on the final netlist | | open |
 | memory BIST on all 12 SRAMs | own simulation through the ring | not run on the final netlist | | open |
@@ -31,12 +31,13 @@ Figures that rest on the fakeram views (SRAM timing and power) are estimates.
 
 ## Layout
 
-- `rtl/` SystemVerilog, one module per file; `sim/macros/` the SRAM models
+- `rtl/` SystemVerilog, one module per file
+- `sim/macros/` simulation models of the SRAMs
 - `model/`, `tb/` reference model and self-checking testbench
 - `flow/` Tcl flow by stage, constraints by mode in `flow/constraints/`
 - `signoff/` sign-off configuration, locked limits, power loads, bump sources
-- `scripts/` the project's own checks and helpers
-- `doc/` specification, interface, integration notes, design review
+- `scripts/` the project's own checks and the scripts they use
+- `doc/` specification, interface, unit notes, flow, test, integration notes, design review
 - `runs/` run table and records
 
 ## Use
