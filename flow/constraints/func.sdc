@@ -11,10 +11,7 @@ set_clock_uncertainty -hold 10 [get_clocks ring_clk]
 # Both clock muxes pass the functional clocks.
 set_case_analysis 0 [get_ports test_mode]
 
-# scan_enable carries no case here. Held at 0 it makes every shift-group gate's
-# enable constant, and the timer then passes no clock edge through the gates
-# and finds no register behind them. Left free it adds only the shift paths,
-# which are real paths of the same clock and are timed in shift mode anyway.
+source flow/constraints/scan_select.sdc
 
 source flow/constraints/environment.sdc
 source /opt/signoff/sdc.tcl
