@@ -13,8 +13,12 @@ first synthesis, K = 8          synthesis   --          --            --        
 synthesis, K = 4                synthesis   --          --            --         --        --     11,300            `First synthesis`_
 early IR, first grid            floorplan   --          --            --         --        --     --                `Early static IR`_
 placement, K = 4                placement   -26.6       -134.1        +10.8      --        --     12,663            `Placement at K = 4`_
+placement, scan_enable free     placement   -66.2       -31,400       +10.7      --        --     --                `Clock tree`_
+clock tree                      CTS         -150.5      -17,600       +24.3      --        --     --                `Clock tree`_
+global route                    GRT         -171.2      -19,700       +17.5      0         --     --                `Clock tree`_
 ==============================  ==========  ==========  ============  =========  ========  =====  ================  ======================
 
 .. _First synthesis: first_synthesis.rst
 .. _Early static IR: early_ir.rst
 .. _Placement at K = 4: placement.rst
+.. _Clock tree: clock_tree_and_global_route.rst
