@@ -4,10 +4,11 @@ design = "design.json"
 
 [vars]
 load = "func"
+stage = "6_final"
 
 [files]
 synth = "build/flow/1_synth.v"
-odb = "build/flow/6_final.odb"
+odb = "build/flow/$stage.odb"
 gds = "build/flow/6_final.gds"
 
 [[mode]]
