@@ -85,8 +85,21 @@ proc datapath_width {prefix height} {
   return [expr {$area * $::total_area / $::flop_area / ($height * $::env(CHANNEL_FILL))}]
 }
 
+# The macros' signal pins are 24 nm M4 rectangles whose centres lie 60 nm
+# above a multiple of the 48 nm M4 pitch from the macro's origin. The origin
+# is snapped down onto the M4 track grid so that a track runs through every
+# pin centre. Off the grid, the detailed router found no access to the pins
+# of the lower table row (DRT-0418, then DRT-0255).
 proc place_at {inst x y orientation} {
-  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
+  set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
+  set grid [$block findTrackGrid [[ord::get_db_tech] findLayer M4]]
+  set origin [lindex [$grid getGridPatternY 0] 0]
+  set pitch [lindex [$grid getGridPatternY 0] 2]
+  set pin_centre [expr {round(0.060 * $units)}]
+  set y_units [expr {round($y * $units)}]
+  set y_units [expr {$y_units - (($y_units + $pin_centre - $origin) % $pitch + $pitch) % $pitch}]
+  place_macro -macro_name [$inst getName] -location [list $x [expr {double($y_units) / $units}]] -orientation $orientation -exact
 }
 
 # Staging block, north-west
