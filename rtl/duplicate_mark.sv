@@ -523,18 +523,19 @@ module duplicate_mark (
   end
 
   // output beat
+  // Every beat is either an index or the end of a bucket, so tkeep is the
+  // inverse of tlast and needs no register of its own.
+  assign index_keep = {4{!index_last}};
+
   always_ff @(posedge marker_clock) begin
     if (beat_taken & beat_then_end) begin
       index_data <= 32'd0;
-      index_keep <= 4'h0;
       index_last <= 1'b1;
     end else if (load_stored) begin
       index_data <= fifo_has_index[fifo_read[2:0]] ? fifo_index[fifo_read[2:0]] : 32'd0;
-      index_keep <= fifo_has_index[fifo_read[2:0]] ? 4'hF : 4'h0;
       index_last <= !fifo_has_index[fifo_read[2:0]];
     end else if (load_direct) begin
       index_data <= emit_has_index ? loser_index : 32'd0;
-      index_keep <= emit_has_index ? 4'hF : 4'h0;
       index_last <= !emit_has_index;
     end
   end
@@ -573,7 +574,7 @@ module duplicate_mark (
       duplicate_pulse <= 1'b0;
     end else begin
       replace_pulse <= replaced;
-      duplicate_pulse <= beat_taken & index_keep[0];
+      duplicate_pulse <= beat_taken & !index_last;
     end
   end
 

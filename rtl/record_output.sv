@@ -81,7 +81,8 @@ module record_output (
   logic        index_full;
   logic        index_spare_full;
   logic [31:0] index_spare_data;
-  logic [3:0]  index_spare_keep;
+  logic        index_spare_keep;
+  logic        duplicate_keep;
   logic        index_spare_last;
   logic        index_move;
   logic        index_accept;
@@ -90,6 +91,9 @@ module record_output (
   assign index_accept = index_valid & index_ready;
   assign index_move = !index_full | duplicate_out_tready;
   assign duplicate_out_tvalid = index_full & !reset;
+
+  // All four tkeep bits are equal, so one register drives them.
+  assign duplicate_out_tkeep = {4{duplicate_keep}};
 
   always_ff @(posedge clock) begin
     if (reset) begin
@@ -105,13 +109,13 @@ module record_output (
 
   always_ff @(posedge clock) begin
     if (reset) begin
-      duplicate_out_tkeep <= 4'h0;
+      duplicate_keep <= 1'b0;
       duplicate_out_tlast <= 1'b0;
     end else if (index_move & index_spare_full) begin
-      duplicate_out_tkeep <= index_spare_keep;
+      duplicate_keep <= index_spare_keep;
       duplicate_out_tlast <= index_spare_last;
     end else if (index_move & index_accept) begin
-      duplicate_out_tkeep <= index_keep;
+      duplicate_keep <= index_keep[0];
       duplicate_out_tlast <= index_last;
     end
   end
@@ -126,7 +130,7 @@ module record_output (
   always_ff @(posedge clock) begin
     if (!index_move & index_accept) begin
       index_spare_data <= index_data;
-      index_spare_keep <= index_keep;
+      index_spare_keep <= index_keep[0];
       index_spare_last <= index_last;
     end
   end
