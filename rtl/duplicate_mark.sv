@@ -146,17 +146,18 @@ module duplicate_mark (
   logic [15:0] stage1_quality;
   logic [31:0] stage1_index;
 
+  // Stage 1 loads on every edge and stage_valid[1] says whether it holds a
+  // record. An enable here would add a multiplexer after the offset adder,
+  // which is the longest path into the stage.
   always_ff @(posedge marker_clock) begin
-    if (held_advance) begin
-      stage1_empty <= held_empty;
-      stage1_last <= held_last;
-      stage1_position <= own_position;
-      stage1_mate <= held_record[MATE_LSB +: 32];
-      stage1_own_reverse <= held_record[OWN_REVERSE_BIT];
-      stage1_mate_reverse <= held_record[MATE_REVERSE_BIT];
-      stage1_quality <= held_record[QUALITY_LSB +: 16];
-      stage1_index <= held_record[INDEX_LSB +: 32];
-    end
+    stage1_empty <= held_empty;
+    stage1_last <= held_last;
+    stage1_position <= own_position;
+    stage1_mate <= held_record[MATE_LSB +: 32];
+    stage1_own_reverse <= held_record[OWN_REVERSE_BIT];
+    stage1_mate_reverse <= held_record[MATE_REVERSE_BIT];
+    stage1_quality <= held_record[QUALITY_LSB +: 16];
+    stage1_index <= held_record[INDEX_LSB +: 32];
   end
 
   logic        leftmost;
