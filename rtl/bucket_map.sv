@@ -1,8 +1,8 @@
 // Split points and the key-to-bucket map, two pipeline stages.
 // The first stage compares the key with all 63 split points and counts the
-// hits in groups of three, and the second adds the 21 group counts, which
-// gives the bucket. Each split point sits behind its own clock gate, because
-// it changes only on a write.
+// hits in nine groups of seven, and the second adds the nine group counts in
+// a carry-save tree, which gives the bucket. Each split point sits behind its
+// own clock gate, because it changes only on a write.
 module bucket_map (
   input  logic         clock,
   input  logic         gated_clock,
@@ -40,6 +40,33 @@ module bucket_map (
     return greater[0] | equal[0];
   endfunction
 
+  // full adder, carry in bit 1
+  function automatic logic [1:0] full_add(logic a, logic b, logic c);
+    return {(a & b) | (a & c) | (b & c), a ^ b ^ c};
+  endfunction
+
+  // seven hits counted with four full adders
+  function automatic logic [2:0] count_seven(logic [6:0] hit);
+    logic [1:0] first;
+    logic [1:0] second;
+    logic [1:0] third;
+    logic [1:0] fourth;
+    first = full_add(hit[0], hit[1], hit[2]);
+    second = full_add(hit[3], hit[4], hit[5]);
+    third = full_add(first[0], second[0], hit[6]);
+    fourth = full_add(first[1], second[1], third[1]);
+    return {fourth, third[0]};
+  endfunction
+
+  // three numbers to a sum and a carry word, bit by bit
+  function automatic logic [11:0] carry_save(logic [5:0] a, logic [5:0] b, logic [5:0] c);
+    logic [5:0] sum;
+    logic [5:0] carry;
+    sum = a ^ b ^ c;
+    carry = ((a & b) | (a & c) | (b & c)) << 1;
+    return {carry, sum};
+  endfunction
+
   // split points, each behind its own clock gate
   logic [31:0] split [SPLIT_POINTS];
 
@@ -72,19 +99,19 @@ module bucket_map (
       split_read_data <= split[split_index];
   end
 
-  // compare stage, counted in 21 groups of three split points
+  // compare stage, counted in nine groups of seven split points
   logic                    compare_valid;
   logic                    compare_clock;
   logic [127:0]            compare_record;
   logic [SPLIT_POINTS-1:0] above;
-  logic [1:0]              group_count [21];
-  logic [1:0]              group_count_next [21];
+  logic [2:0]              group_count [9];
+  logic [2:0]              group_count_next [9];
 
   always_comb begin
     for (int i = 0; i < SPLIT_POINTS; i++)
       above[i] = at_or_above(record[31:0], split[i]);
-    for (int g = 0; g < 21; g++)
-      group_count_next[g] = {1'b0, above[3 * g]} + {1'b0, above[3 * g + 1]} + {1'b0, above[3 * g + 2]};
+    for (int g = 0; g < 9; g++)
+      group_count_next[g] = count_seven(above[7 * g +: 7]);
   end
 
   always_ff @(posedge gated_clock) begin
@@ -103,22 +130,29 @@ module bucket_map (
 
   always_ff @(posedge compare_clock) begin
     compare_record <= record;
-    for (int g = 0; g < 21; g++)
+    for (int g = 0; g < 9; g++)
       group_count[g] <= group_count_next[g];
   end
 
-  // count stage, sums of three groups and then a tree
-  logic       mapped_clock;
-  logic [3:0] sum_of_3 [7];
-  logic [4:0] sum_of_6 [3];
-  logic [5:0] bucket;
+  // count stage
+  // Four carry-save levels take the nine counts down to two words, and only
+  // their sum has a carry chain. The bucket is at most 63, so six bits hold
+  // every partial word.
+  logic        mapped_clock;
+  logic [11:0] level1 [3];
+  logic [11:0] level2 [2];
+  logic [11:0] level3;
+  logic [11:0] level4;
+  logic [5:0]  bucket;
 
   always_comb begin
-    for (int i = 0; i < 7; i++)
-      sum_of_3[i] = 4'(group_count[3 * i]) + 4'(group_count[3 * i + 1]) + 4'(group_count[3 * i + 2]);
     for (int i = 0; i < 3; i++)
-      sum_of_6[i] = 5'(sum_of_3[2 * i]) + 5'(sum_of_3[2 * i + 1]);
-    bucket = (6'(sum_of_6[0]) + 6'(sum_of_6[1])) + (6'(sum_of_6[2]) + 6'(sum_of_3[6]));
+      level1[i] = carry_save(6'(group_count[3 * i]), 6'(group_count[3 * i + 1]), 6'(group_count[3 * i + 2]));
+    level2[0] = carry_save(level1[0][5:0], level1[1][5:0], level1[2][5:0]);
+    level2[1] = carry_save(level1[0][11:6], level1[1][11:6], level1[2][11:6]);
+    level3 = carry_save(level2[0][5:0], level2[0][11:6], level2[1][5:0]);
+    level4 = carry_save(level3[5:0], level3[11:6], level2[1][11:6]);
+    bucket = level4[5:0] + level4[11:6];
   end
 
   always_ff @(posedge gated_clock) begin
