@@ -57,7 +57,7 @@ cycle  register                   work before it
 =====  =========================  ===============================================
 1      ingest                     taken from ``record_in``
 2      compare                    key against the 63 split points, hits counted
-                                  in 21 groups of three
+                                  in nine groups of seven
 3      map                        group counts added, giving the bucket
 4      count                      bucket's fill counter read and advanced,
                                   giving the slot
@@ -78,13 +78,17 @@ unsigned. The split points reset to ``split[i] = (i + 1) * 2^26`` and only
 change through ``split_write``. Each of the 63 registers has its own clock
 gate, opened by a write to it or by reset.
 
-The first stage compares the key with all split points at once and adds the
-hits in groups of three, which gives 21 two-bit counts. The second stage adds
-those. For example, with the reset split points the key ``32'h0C00_0000`` is
-at or above ``split[0]`` to ``split[2]`` (``32'h0400_0000``,
-``32'h0800_0000`` and ``32'h0C00_0000``) and below ``split[3]``. Group 0
-counts 3, the other groups count 0, and the record lands in bucket 3. The
-split points need not be in order, because every hit counts.
+The first stage compares the key with all split points at once and counts
+the hits in groups of seven with four full adders each, which gives nine
+three-bit counts. The second stage adds those in a carry-save tree of four
+levels, and only the last two words go through a carry chain. A plain adder
+tree on the group counts is a chain of about 20 XOR gates, which does not fit
+the cycle once placed. For example, with the reset split points the key
+``32'h0C00_0000`` is at or above ``split[0]`` to ``split[2]``
+(``32'h0400_0000``, ``32'h0800_0000`` and ``32'h0C00_0000``) and below
+``split[3]``. Group 0 counts 3, the other groups count 0, and the record
+lands in bucket 3. The split points need not be in order, because every hit
+counts.
 
 Slots and macros
 ----------------
@@ -244,8 +248,13 @@ Reset, clock gates and idle
 
 The reset is synchronous and reaches every register through D, so it needs
 clock edges. The binner's functional gate opens for reset, for any work in
-flight, for ``record_in_tvalid``, ``flush_request``, ``bist_select`` and
-``bist_enable``. The split point gates open for reset too. After a core
+flight, for a registered copy of ``record_in_tvalid``, and for
+``flush_request``, ``bist_select`` and ``bist_enable``. The gate's enable pin
+sits early in the clock tree, so the port itself can't reach it in time.
+``record_in_tready`` stays low until the copy is set, which costs one cycle
+when a record arrives at an idle binner and nothing while ``tvalid`` stays
+high. The record and spare register gates open on ``record_in_tready`` for
+the same reason. The split point gates open for reset too. After a core
 reset every fill counter is therefore zero, even if the binner's gate was
 closed with buckets partly filled.
 

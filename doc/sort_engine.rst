@@ -295,9 +295,14 @@ Clock gate, reset, BIST and test mode
 -------------------------------------
 
 The whole engine, wrappers included, runs on one ``clock_gate``. Its enable
-is the OR of ``reset``, any activity inside, ``bucket_in_tvalid``, the BIST
-select and enable, and a four-cycle tail after the last BIST access, so that
-a fail pulse four edges after its read still gets its clock. The test enable
+is the OR of ``reset``, any activity inside, a registered copy of
+``bucket_in_tvalid``, the BIST select and enable, and a four-cycle tail after
+the last BIST access, so that a fail pulse four edges after its read still
+gets its clock. The gate's enable pin sits about 300 ps early in the tree of
+some 9,000 registers, so the port, with its 550 ps budget, can't drive it
+directly. ``bucket_in_tready`` stays low until the copy is set, so no beat is
+taken while the gate is shut, and a bucket that arrives at an idle engine
+waits one cycle. The test enable
 is ``scan_enable``. The tail is set to all ones by a reset, which keeps the
 gate open for four cycles afterwards. That flushes the wrappers' BIST
 registers, which have no reset, so even a one-cycle reset leaves every

@@ -47,9 +47,17 @@ module binner (
   assign active = ingest_holding | map_busy | stage_busy | stage_out_tvalid;
   assign idle = !active & !staged;
 
+  // The gate opens on a registered copy of record_in_tvalid, because the
+  // port arrives too late for an enable that sits early in the clock tree.
+  // tready waits for that copy, so no record is taken while the gate is shut.
+  logic record_waiting;
+
+  always_ff @(posedge clock)
+    record_waiting <= record_in_tvalid;
+
   clock_gate u_clock_gate (
     .clock       (clock),
-    .enable      (reset | active | record_in_tvalid | flush_request | bist_select | bist_enable),
+    .enable      (reset | active | record_waiting | flush_request | bist_select | bist_enable),
     .test_enable (scan_enable),
     .gated_clock (gated_clock)
   );
@@ -68,7 +76,7 @@ module binner (
     .record_in_tvalid (record_in_tvalid),
     .record_in_tlast  (record_in_tlast),
     .record_in_tready (record_in_tready),
-    .hold_input       (hold_input),
+    .hold_input       (hold_input | !record_waiting),
     .flush_busy       (flush_busy),
     .last_accepted    (last_accepted),
     .record_accepted  (record_accepted),

@@ -55,19 +55,22 @@ module record_ingest (
   end
 
   // data, behind two clock gates
+  // The gates open on tready rather than on an accepted record, to keep the
+  // tvalid port off their enables. A register loaded without a record holds
+  // nothing, since its valid flag stays low.
   logic main_clock;
   logic spare_clock;
 
   clock_gate u_main_gate (
     .clock       (clock),
-    .enable      (main_free & (spare_valid | accept)),
+    .enable      (main_free & (spare_valid | record_in_tready)),
     .test_enable (scan_enable),
     .gated_clock (main_clock)
   );
 
   clock_gate u_spare_gate (
     .clock       (clock),
-    .enable      (!main_free & accept),
+    .enable      (!main_free & record_in_tready),
     .test_enable (scan_enable),
     .gated_clock (spare_clock)
   );

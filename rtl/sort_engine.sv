@@ -67,8 +67,15 @@ module sort_engine (
   logic       load_busy;
   logic       control_busy;
   logic [3:0] bist_tail;
+  logic       bucket_waiting;
 
-  assign gate_enable = reset | load_busy | control_busy | bucket_in_tvalid | bist_select | bist_enable | (|bist_tail);
+  // The gate opens on a registered copy of bucket_in_tvalid, because the
+  // port arrives too late for an enable that sits early in the clock tree.
+  // tready waits for that copy, so no beat is taken while the gate is shut.
+  always_ff @(posedge clock)
+    bucket_waiting <= bucket_in_tvalid;
+
+  assign gate_enable = reset | load_busy | control_busy | bucket_waiting | bist_select | bist_enable | (|bist_tail);
 
   clock_gate u_clock_gate (
     .clock       (clock),
@@ -103,7 +110,7 @@ module sort_engine (
     .bucket_in_tready (bucket_in_tready),
     .bucket_in_tlast  (bucket_in_tlast),
     .bucket_in_tkeep  (bucket_in_tkeep),
-    .hold_input       (hold_input),
+    .hold_input       (hold_input | !bucket_waiting),
     .fill_open        (fill_open),
     .write_enable     (load_write),
     .write_address    (load_address),
