@@ -16,9 +16,11 @@ placement, K = 4                placement   -26.6       -134.1        +10.8     
 placement, scan_enable free     placement   -66.2       -31,400       +10.7      --        --     --                `Clock tree`_
 clock tree                      CTS         -150.5      -17,600       +24.3      --        --     --                `Clock tree`_
 global route                    GRT         -171.2      -19,700       +17.5      0         --     --                `Clock tree`_
+detailed route                  DRT         --          --            --         0         --     --                `Detailed route`_
 ==============================  ==========  ==========  ============  =========  ========  =====  ================  ======================
 
 .. _First synthesis: first_synthesis.rst
 .. _Early static IR: early_ir.rst
 .. _Placement at K = 4: placement.rst
 .. _Clock tree: clock_tree_and_global_route.rst
+.. _Detailed route: detailed_route_pin_access.rst
