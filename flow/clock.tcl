@@ -139,6 +139,161 @@ foreach {iterm net} $macro_clocks {
   $buffer setPlacementStatus PLACED
 }
 
+# Port registers near the mean
+# Port budgets count from the mean arrival of all core_clk registers, and a
+# register on a port path must be clocked within 50 ps of it. At SS the
+# tree left some 60 ps either way, so a late register moves its clock pin up
+# past its leaf buffer, and an early one gets a buffer in front of its pin.
+# The limit of 45 ps leaves a little for routing.
+estimate_parasitics -placement
+set on_ports {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  if {[$bterm getName] in {scan_enable test_mode core_rst_n ring_rst_n core_clk ring_clk test_clk}} {
+    continue
+  }
+  set forward [expr {[$bterm getIoType] eq "INPUT"}]
+  set pending [list $net]
+  set seen {}
+  while {[llength $pending]} {
+    set pending [lassign $pending current]
+    if {[dict exists $seen [$current getName]]} {
+      continue
+    }
+    dict set seen [$current getName] 1
+    foreach iterm [$current getITerms] {
+      if {$forward != [$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] isSequential] || [[$inst getMaster] isBlock]} {
+        dict set on_ports [$inst getName] 1
+        continue
+      }
+      foreach other [$inst getITerms] {
+        if {($forward ? [$other isOutputSignal] : [$other isInputSignal]) && [$other getNet] ne "NULL"} {
+          lappend pending [$other getNet]
+        }
+      }
+    }
+  }
+}
+
+set port_limit 45e-12
+lassign [::clock_arrival::measure core_clk] name pins means
+set early {}
+dict for {pin corners} $pins {
+  set inst [sta::sta_to_db_inst [$pin instance]]
+  if {![dict exists $on_ports [$inst getName]]} {
+    continue
+  }
+  set offset [expr {[dict get $corners slow] - [dict get $means slow]}]
+  if {$offset < -$port_limit} {
+    lappend early [get_pins [get_full_name $pin]]
+  } elseif {$offset > $port_limit} {
+    set iterm [$inst findITerm CLK]
+    set driver [[[$iterm getNet] getFirstOutput] getInst]
+    if {[regexp {^(clkbuf|delaybuf)} [$driver getName]]} {
+      set above [[$driver findITerm A] getNet]
+      $iterm disconnect
+      $iterm connect $above
+    }
+  }
+}
+estimate_parasitics -placement
+foreach pin $early {
+  insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins $pin -buffer_name port_skew -net_name port_skew
+  [[sta::sta_to_db_pin $pin] getNet] setSigType CLOCK
+}
+utl::report "[llength $early] early port registers behind a buffer"
+
+# Ring tree in test modes
+# In shift and capture both roots carry test_clk, so the crossings between
+# the ring and the core are paths of one clock, and the ring tree is far
+# shorter than the core's. Delay goes on the ring mux's test input only,
+# until the ring registers arrive with the core registers that they exchange
+# data with, so ring_clk keeps its short tree in func and bist.
+# test_clk is no clock here, so a clock on its port measures the way into
+# both muxes while the functional trees stand in for the rest.
+proc mux_arrival {mux pin clock} {
+  set vertex [lindex [[get_pins -of_objects [get_cells $mux] -filter "lib_pin_name == $pin"] vertices] 0]
+  return [dict get [::clock_arrival::at_vertex $vertex rise] $clock]
+}
+
+# {corner ps} by which the ring registers arrive before the crossing core
+# registers in test modes
+proc ring_shortfall {crossing} {
+  create_clock -name ring_probe -period 2500 [get_ports test_clk]
+  set_propagated_clock [get_clocks ring_probe]
+  set latencies [::clock_arrival::latencies [::clock_arrival::macros]]
+  set ring_test [mux_arrival u_ring_clock_mux*u_cell B1 ring_probe]
+  set core_test [mux_arrival u_core_clock_mux*u_cell B1 ring_probe]
+  set ring_root [mux_arrival u_ring_clock_mux*u_cell A1 ring_clk]
+  set core_root [mux_arrival u_core_clock_mux*u_cell A1 core_clk]
+  set shortfall {}
+  foreach corner {slow fast} {
+    set sums {core 0.0 ring 0.0}
+    set counts {core 0 ring 0}
+    foreach {clock side} {core_clk core ring_clk ring} {
+      dict for {pin corners} [dict get $latencies $clock] {
+        if {$side eq "ring" || [dict exists $crossing [get_full_name [$pin instance]]]} {
+          dict set sums $side [expr {[dict get $sums $side] + [dict get $corners $corner]}]
+          dict incr counts $side
+        }
+      }
+    }
+    set core [expr {[dict get $sums core] / [dict get $counts core] - [dict get $core_root $corner] + [dict get $core_test $corner]}]
+    set ring [expr {[dict get $sums ring] / [dict get $counts ring] - [dict get $ring_root $corner] + [dict get $ring_test $corner]}]
+    dict set shortfall $corner [expr {1e12 * ($core - $ring)}]
+  }
+  delete_clock [get_clocks ring_probe]
+  return $shortfall
+}
+
+# Delay cells in rounds, each sized from the delay that the last round gave,
+# then buffers for what is left. The tree's own buffers slow down less at SS
+# than the delay cells, so the ring stays about 30 ps early at FF. Fourteen
+# BUFx4 in place of six delay cells left the same gap.
+estimate_parasitics -placement
+set crossing {}
+foreach {from to} {ring_clk core_clk core_clk ring_clk} {
+  foreach path [find_timing_paths -from [get_clocks $from] -to [get_clocks $to] \
+                  -path_delay max -group_path_count 2000 -endpoint_path_count 1] {
+    set pin [get_property $path [expr {$to eq "core_clk" ? "endpoint" : "startpoint"}]]
+    dict set crossing [get_full_name [get_cells -of_objects $pin]] 1
+  }
+}
+set mux [$block findInst [get_full_name [get_cells u_ring_clock_mux*u_cell]]]
+set mux_input [get_pins -of_objects [get_cells u_ring_clock_mux*u_cell] -filter "lib_pin_name == B1"]
+lassign [$mux getLocation] mux_x mux_y
+set location [list [expr {double($mux_x) / $units}] [expr {double($mux_y) / $units}]]
+set shortfall [ring_shortfall $crossing]
+utl::report [format "ring tree %.1f ps early at slow and %.1f ps at fast against %d crossing registers" \
+  [dict get $shortfall slow] [dict get $shortfall fast] [dict size $crossing]]
+foreach {cell delay} {HB4xp67_ASAP7_75t_L 60.0 BUFx4_ASAP7_75t_L 15.0} {
+  for {set round 0} {$round < 3} {incr round} {
+    set slow [dict get $shortfall slow]
+    set count [expr {int($slow / $delay + ($cell eq "BUFx4_ASAP7_75t_L" ? 0.5 : 0.0))}]
+    if {$count < 1} {
+      break
+    }
+    for {set index 0} {$index < $count} {incr index} {
+      # insert_buffer appends a number to both names, so the net is found at the pin.
+      insert_buffer -buffer_cell $cell -load_pins $mux_input -location $location \
+        -buffer_name ring_test_delay -net_name ring_test_delay
+      [[sta::sta_to_db_pin $mux_input] getNet] setSigType CLOCK
+    }
+    estimate_parasitics -placement
+    set shortfall [ring_shortfall $crossing]
+    set delay [expr {max(5.0, ($slow - [dict get $shortfall slow]) / $count)}]
+  }
+}
+utl::report [format "ring tree %+.1f ps off at slow and %+.1f ps at fast after the delay" \
+  [expr {-[dict get $shortfall slow]}] [expr {-[dict get $shortfall fast]}]]
+
 # Legalization of the tree
 estimate_parasitics -placement
 detailed_placement
