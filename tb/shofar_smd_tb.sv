@@ -1465,6 +1465,16 @@ module shofar_smd_tb;
       dma_return(group_buckets[i]);
     dma_forget();
     drain(20000);
+
+    // An unordered map, where a key's hits are no longer a run from split 0
+    for (int i = 0; i < SPLIT_POINTS; i++) begin
+      map[i] = rng.next();
+      ring_write(ADDRESS_SPLIT + 8'(i), map[i]);
+    end
+    push_uniform(600, 1);
+    drain_stage(8000);
+    dma_forget();
+
     check_counters();
     read_expect(ADDRESS_STATUS, 32'd1, "STATUS when idle");
   endtask
