@@ -50,8 +50,9 @@ Clock tree
 ``core_clk`` passes a clock mux at the root, then four shift-group gates, then
 the functional gates of the binner, sort engine and duplicate marker. The
 tree is built with ``BUFx12_ASAP7_75t_L`` on every level, in clusters of at
-most 20 sinks within 40 um, and with ``-balance_levels`` so that the gated
-branches come out level with the ungated ones. A full leaf cluster is about
+most 20 sinks within 40 um. The tool reports ``-balance_levels`` as obsolete
+(CTS-0132), so the gated branches are not levelled by it, and the port
+registers are pulled to the mean afterwards as described below. A full leaf cluster is about
 10 fF of clock pins and 15 fF of wire, which a ``BUFx12`` drives with well
 under the 60 ps of clock-pin slew that sign-off allows at TT. The platform
 estimates clock wires at 51 ohm/um, while M5, near which they are routed, has
@@ -67,6 +68,16 @@ flop's clock pin is 0.49 fF), so on a leaf of its own it was clocked about
 40 ps after the flops that feed it. With 50 ps of hold at every macro input
 that cost several hold buffers per pin. Two levels up it lands within a few
 picoseconds of those flops.
+
+After the tree, a port register clocked more than 45 ps after the mean
+``core_clk`` arrival at SS has its clock pin moved up past its leaf buffer,
+and one more than 45 ps early gets a ``BUFx2`` in front of its clock pin, so
+that every port register lands inside the 50 ps that sign-off allows. In
+shift and capture both roots carry ``test_clk``, and the ring tree would
+arrive about 360 ps before the core registers it exchanges data with. The
+stage measures that gap on a temporary clock at the ``test_clk`` port and
+puts delay cells on the ring clock mux's test input only, which leaves
+``ring_clk``'s own tree short in func and bist.
 
 Port budgets count from the mean register arrival (``at_mean_arrival`` in the
 SDC), which only exists once the tree is built. After the tree, the stage
