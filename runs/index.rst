@@ -17,6 +17,7 @@ placement, scan_enable free     placement   -66.2       -31,400       +10.7     
 clock tree                      CTS         -150.5      -17,600       +24.3      --        --     --                `Clock tree`_
 global route                    GRT         -171.2      -19,700       +17.5      0         --     --                `Clock tree`_
 detailed route                  DRT         --          --            --         0         --     --                `Detailed route`_
+placement, 2fef320              placement   -61.9       -1,036        +11.0      --        --     --                `Placement 2fef320`_
 ==============================  ==========  ==========  ============  =========  ========  =====  ================  ======================
 
 .. _First synthesis: first_synthesis.rst
@@ -24,3 +25,4 @@ detailed route                  DRT         --          --            --        
 .. _Placement at K = 4: placement.rst
 .. _Clock tree: clock_tree_and_global_route.rst
 .. _Detailed route: detailed_route_pin_access.rst
+.. _Placement 2fef320: placement_2fef320.rst
