@@ -10,22 +10,30 @@ copies, one per channel.
 
 ![placed block](runs/3_place.png)
 
-The block is **not signed off**. The table below gives the measured figures
-and the run that made each.
+The block is **not signed off**. The layout has been placed, stitched,
+given a clock tree and globally routed; detailed routing stopped at SRAM pin
+access in the last complete run and is being rerun. The table gives the
+measured figures and the run that made each; `signoff/pending` lists every
+open item.
 
 | target | bar | measured | run, commit | state |
 |---|---|---|---|---|
-| sort throughput | at most 538 cycles a pass | 522 (2,612 cycles, 5 passes) | bench workload, cf8768e | met |
-| ingest | at least 98% | 99.3% | bench workload, cf8768e | met |
-| pass-through latency | exactly 2 cycles | 2 | bench workload, cf8768e | met |
-| bench, coverage, mutants | every run passes, 90% lines and branches, 85% and 70% of mutants | 12 of 12 runs; 99.0% lines, 98.1% branches; 29 of 30 and 19 of 20 | signoff, cf8768e | met |
-| setup, func and bist, SS | slack at least 0 after routing | -26.6 ps at placement | placement at K = 4, 467d33a | open |
-| hold, every mode, SS and FF | slack at least 0 | +10.8 ps at placement, ideal clocks | placement at K = 4, 467d33a | open |
-| IR drop, both peaks | at most 2.4% at the peak load | 1.51% VDD, 1.71% VSS, early estimate | early static IR analysis | open |
-| SLVT share | at most 25% of cells | 0% at placement | placement at K = 4, 467d33a | open |
-| merge compare and select | one cycle, no exception | not run on the final netlist | | open |
-| 16 chains within 2%, lockups | own scan simulation | not run on the final netlist | | open |
-| memory BIST on all 12 SRAMs | own simulation through the ring | not run on the final netlist | | open |
+| sort throughput | at most 538 cycles a pass | 522 (2,612 cycles, 5 passes) | bench workload, d29a500 | met |
+| ingest | at least 98% | 99.3% | bench workload, d29a500 | met |
+| pass-through latency | exactly 2 cycles | 2 | bench workload, d29a500 | met |
+| bench and coverage | every run passes, 90% of lines and branches | 12 of 12 runs; 99.1% lines, 98.4% branches | signoff, 2fef320 | met |
+| mutants | 85% of 30, 70% of 20 in control | 28 of 30, 19 of 20 | signoff, 2fef320 | met |
+| equivalence, gate simulation | proved; every run on the netlists | pass on the global-routed netlist | signoff, 84188a3 layout of 345fb6c | open (final netlist) |
+| crossings, structure | every crossing listed and of its scheme | pass on the global-routed netlist | signoff, 6699b6c | open (final netlist) |
+| setup, every mode, SS | slack at least 0 after routing | -61.9 ps at placement; -171.2 ps after global route of the previous RTL | Placement after the RTL timing fixes, 2fef320 | open |
+| hold, every mode, SS and FF | slack at least 0 | +17.5 ps SS, +9.4 ps FF in func after global route; test-mode ring links now balanced by the flow | Scan stitching, clock tree and global route, 345fb6c | open |
+| port-register skew | within 50 ps of the mean | up to 143 ps after the clock tree; the flow now pulls them in | same | open |
+| IR drop, both peaks | at most 2.4% at the peak load | 1.51% VDD, 1.71% VSS at the functional peak, early estimate | Early static IR analysis | open |
+| SLVT share | at most 25% of cells | 0% at placement | Placement after the RTL timing fixes, 2fef320 | open (final netlist) |
+| merge compare and select | one cycle, no exception | passes on a trial placement | own check | open (final netlist) |
+| 16 chains within 2%, lockups | own scan shift simulation | 16 chains of 1,208 to 1,209 flops, 330 lockups; simulation passed on a trial placement | own check | open (final netlist) |
+| memory BIST on all 12 SRAMs | own simulation through the ring | passes on a trial netlist, fails with one stuck bit | own check | open (final netlist) |
+| no unknown control output after reset | own four-state run | passes on the RTL | own check | open (final netlist) |
 
 Figures that rest on the fakeram views (SRAM timing and power) are estimates.
 
