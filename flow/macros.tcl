@@ -88,8 +88,9 @@ proc datapath_width {prefix height} {
 # The macros' signal pins are 24 nm M4 rectangles whose centres lie 60 nm
 # above a multiple of the 48 nm M4 pitch from the macro's origin. The origin
 # is snapped down onto the M4 track grid so that a track runs through every
-# pin centre. Off the grid, the detailed router found no access to the pins
-# of the lower table row (DRT-0418, then DRT-0255).
+# pin centre. M4 wires must run on a track, so a pin even 6 nm off the grid
+# has no planar access, and the only via beside it can land between two M5
+# tracks, where the detailed router cannot leave it (DRT-0255).
 proc place_at {inst x y orientation} {
   set block [ord::get_db_block]
   set units [$block getDbUnitsPerMicron]
@@ -169,3 +170,22 @@ place_at $first $table_west $upper_y MY
 place_at $second $x $upper_y R0
 place_at $third $table_west $lower_y MY
 place_at $fourth $x $lower_y R0
+
+# Pin centres on the M4 grid
+set grid [$block findTrackGrid [[ord::get_db_tech] findLayer M4]]
+lassign [$grid getGridPatternY 0] origin count pitch
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set box [$iterm getBBox]
+    set offset [expr {(([$box yMin] + [$box yMax]) / 2 - $origin) % $pitch}]
+    if {$offset != 0} {
+      error "[$inst getName]/[[$iterm getMTerm] getName] has its centre $offset nm above an M4 track"
+    }
+  }
+}

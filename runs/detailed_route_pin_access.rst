@@ -31,11 +31,37 @@ lower table row          32              no
 after the snap           0               yes, at the centre
 =======================  ==============  ===========================
 
-The floorplan now snaps each macro's origin down onto the grid
-(commit b9a3b40), and a floorplan run on the current RTL placed all twelve
-at offset 0 with every supply shape connected. That explains the lower
-table row only. Sort macros 1 and 3 were on the grid and failed as well, so
-a second cause at those pin edges is still open. The whole flow is being
-rerun from synthesis with the snap and with the RTL timing fixes of the same
-session; detailed routing, finishing and the full sign-off have not been
-judged yet.
+The lower row explains only part of it. The technology LEF marks M2 to M7
+``RIGHTWAYONGRIDONLY``, so a wire in its preferred direction must be centred
+on a track, and a macro pin 6 nm off the grid therefore has no planar access
+either: pin access found ``#macroValidPlanarAp = 0`` and
+``#macroValidViaAp = 2950`` on the old placement. Only a V4 via up to M5 was
+left. At sort buffers 0 and 2 and the staging macros an M5 track runs just
+outside the pin, so the via sits on it. At sort buffers 1 and 3 and the table
+macros the only legal via lies half a pitch between two M5 tracks (for sort
+buffer 1 at x = 193.860 um, between 193.836 and 193.884), and the maze router
+cannot leave it::
+
+  Failed to find a path between pin  and source aps:
+  ( 488 500 3 ) (Idx) / ( 193860 145074 ) (coords)
+  [ERROR DRT-0255] Maze Route cannot find path of net net11280 in worker of routeBox ( 191520 143640 ) ( 195510 147630 ).
+
+Nothing else lies at the pin edge: the nearest supply straps and via stacks
+are 2.0 um away, and the failure repeats on a copy with only the 3,757 macro
+nets kept, so it is not congestion.
+
+The floorplan now snaps each macro's origin down onto the grid (commit
+b9a3b40) and stops if any macro signal pin centre is off an M4 track. On a
+copy with the origins moved onto the grid, a detailed route of the macro
+nets alone found every access point planar and ran without DRT-0255:
+
+==========================  ==========================  ==========  ==============================
+macro origins               planar / via access points  DRT-0255    violations, iteration 0 / 1
+==========================  ==========================  ==========  ==============================
+as placed (6 or 32 nm off)  0 / 2,950                   39          --
+on the M4 grid              3,572 / 0                   0           375 / 99
+==========================  ==========================  ==========  ==============================
+
+The whole design has not yet been detail-routed with the snap. The full
+rerun from synthesis started in the same session did not reach detailed
+routing before the session ended.
