@@ -18,6 +18,7 @@ clock tree                      CTS         -150.5      -17,600       +24.3     
 global route                    GRT         -171.2      -19,700       +17.5      0         --     --                `Clock tree`_
 detailed route                  DRT         --          --            --         0         --     --                `Detailed route`_
 placement, 2fef320              placement   -61.9       -1,036        +11.0      --        --     --                `Placement 2fef320`_
+clock tree, 2fef320             CTS         -252.2      -32,800       +11.4      --        --     --                `Clock tree 2fef320`_
 ==============================  ==========  ==========  ============  =========  ========  =====  ================  ======================
 
 .. _First synthesis: first_synthesis.rst
@@ -26,3 +27,4 @@ placement, 2fef320              placement   -61.9       -1,036        +11.0     
 .. _Clock tree: clock_tree_and_global_route.rst
 .. _Detailed route: detailed_route_pin_access.rst
 .. _Placement 2fef320: placement_2fef320.rst
+.. _Clock tree 2fef320: clock_tree_2fef320.rst
