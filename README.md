@@ -32,8 +32,8 @@ open item.
 | SLVT share | at most 25% of cells | 0% at placement | Placement after the RTL timing fixes, 2fef320 | open (final netlist) |
 | merge compare and select | one cycle, no exception | passes on a trial placement | own check | open (final netlist) |
 | 16 chains within 2%, lockups | own scan shift simulation | 16 chains of 1,208 to 1,209 flops, 330 lockups; simulation passed on a trial placement | own check | open (final netlist) |
-| memory BIST on all 12 SRAMs | own simulation through the ring | passes on a trial netlist, fails with one stuck bit | own check | open (final netlist) |
-| no unknown control output after reset | own four-state run | passes on the RTL | own check | open (final netlist) |
+| memory BIST on all 12 SRAMs | own simulation through the ring | passes on the synthesized netlist, and fails as it must with one stuck bit | own check, 2fef320 | open (final netlist) |
+| no unknown control output after reset | own four-state run | passes on the RTL and the synthesized netlist | own check, 2fef320 | open (final netlist) |
 
 Figures that rest on the fakeram views (SRAM timing and power) are estimates.
 
