@@ -28,5 +28,11 @@ bounded there as a ``core_clk`` to ``ring_clk`` crossing. The committed mode
 constraints hold SE low in func, where the path does not exist, so this
 figure overstates the miss that sign-off will see. The core insertion delay
 grew by about 120 ps, which the next run must explain before routing
-decisions rest on it. Global and detailed routing of this rerun had not
-finished when these figures were recorded.
+decisions rest on it. Global route of the rerun then finished with no overflow (M2 37.4%, M3
+36.2%, M4 38.9%, M5 17.3%, M6 28.1%, M7 4.4%) and the flow's setup WNS at
+-323 ps at SS, again at ``u_ring_node.queue[92]_reg/SI``, with hold at
++11.9 ps at SS and -0.6 ps at FF. Detailed routing started with no
+DRT-0418 warning, so every macro pin now has a track through it, and it
+passed its first tenth with no violation. It had not finished when the
+session ended, so routing, finishing and the full sign-off are still to
+be judged.

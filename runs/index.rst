@@ -19,6 +19,7 @@ global route                    GRT         -171.2      -19,700       +17.5     
 detailed route                  DRT         --          --            --         0         --     --                `Detailed route`_
 placement, 2fef320              placement   -61.9       -1,036        +11.0      --        --     --                `Placement 2fef320`_
 clock tree, 2fef320             CTS         -252.2      -32,800       +11.4      --        --     --                `Clock tree 2fef320`_
+global route, 2fef320           GRT         -323.0      -24,600       +11.9      0         --     --                `Clock tree 2fef320`_
 ==============================  ==========  ==========  ============  =========  ========  =====  ================  ======================
 
 .. _First synthesis: first_synthesis.rst
