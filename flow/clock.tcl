@@ -21,8 +21,7 @@ read_constraints $::env(FLOW_SDC)
 # group gates would pass no clock. Left free, the flow repairs hold on the
 # chains too. Its own fan-out is held constant in every signed-off mode, so
 # its setup is not worth repairing.
-unset_case_analysis [get_ports scan_enable]
-set_false_path -setup -from [get_ports scan_enable]
+free_scan_enable
 check_constraints $::env(FLOW_SDC)
 
 set block [ord::get_db_block]
@@ -303,8 +302,7 @@ detailed_placement
 # now, so it is read again.
 set ::clock_tree_built 1
 read_constraints $::env(FLOW_SDC)
-unset_case_analysis [get_ports scan_enable]
-set_false_path -setup -from [get_ports scan_enable]
+free_scan_enable
 estimate_parasitics -placement
 
 utl::report "before repair:"

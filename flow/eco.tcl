@@ -14,8 +14,7 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -
 
 set ::clock_tree_built 1
 read_constraints $::env(FLOW_SDC)
-unset_case_analysis [get_ports scan_enable]
-set_false_path -setup -from [get_ports scan_enable]
+free_scan_enable
 check_constraints $::env(FLOW_SDC)
 
 set block [ord::get_db_block]

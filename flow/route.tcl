@@ -20,8 +20,7 @@ proc routing_setup {} {
 
   set ::clock_tree_built 1
   read_constraints $::env(FLOW_SDC)
-  unset_case_analysis [get_ports scan_enable]
-  set_false_path -setup -from [get_ports scan_enable]
+  free_scan_enable
   check_constraints $::env(FLOW_SDC)
 }
 

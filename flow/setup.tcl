@@ -70,6 +70,23 @@ proc move_scan_enable_case {} {
   set_case_analysis $value [get_pins -of_objects $flops -filter "lib_pin_name == SE"]
 }
 
+# Scan enable left free for the flow's repairs
+# With scan_enable or the SE pins held, the shift paths have no hold check,
+# and a held port would also pass no clock through the group gates. Left
+# free, the flow repairs hold on the chains too. Setup of the chain links is
+# no 1 GHz path: shift runs on test_clk at 2.5 ns and sign-off judges it in
+# the shift mode, so the flow's func view gives the links and the port no
+# setup check, and spends no repair on them.
+proc free_scan_enable {} {
+  unset_case_analysis [get_ports scan_enable]
+  set flops [get_cells -filter "ref_name =~ SDF*" *]
+  if {[llength $flops]} {
+    unset_case_analysis [get_pins -of_objects $flops -filter "lib_pin_name == SE"]
+    set_false_path -setup -to [get_pins -of_objects $flops -filter "lib_pin_name == SI"]
+  }
+  set_false_path -setup -from [get_ports scan_enable]
+}
+
 # Every macro placed, fixed, R0 or MY, on the manufacturing grid, inside the
 # core and clear of the others
 proc check_macros {} {

@@ -25,21 +25,6 @@ module bucket_map (
 
   import shofar_pkg::*;
 
-  // The tree compare keeps the key compare near five gate levels.
-  function automatic logic at_or_above(logic [31:0] key, logic [31:0] point);
-    logic [31:0] greater;
-    logic [31:0] equal;
-    greater = key & ~point;
-    equal = ~(key ^ point);
-    for (int width = 1; width < 32; width = width * 2) begin
-      for (int i = 0; i < 32; i = i + 2 * width) begin
-        greater[i] = greater[i + width] | (equal[i + width] & greater[i]);
-        equal[i] = equal[i + width] & equal[i];
-      end
-    end
-    return greater[0] | equal[0];
-  endfunction
-
   // full adder, carry in bit 1
   function automatic logic [1:0] full_add(logic a, logic b, logic c);
     return {(a & b) | (a & c) | (b & c), a ^ b ^ c};
@@ -107,9 +92,35 @@ module bucket_map (
   logic [2:0]              group_count [9];
   logic [2:0]              group_count_next [9];
 
+  // Key against each split point
+  // The key is compared a nibble at a time and the results are merged in a
+  // tree whose levels are kept as nets. Left free, logic optimization folds
+  // the tree into a chain of twelve AND-OR gates, which missed the period at
+  // placement. A higher nibble decides ahead of a lower one, and equal keys
+  // count as at or above.
+  for (genvar i = 0; i < SPLIT_POINTS; i++) begin : g_compare
+    (* keep *) logic [7:0] nibble_greater;
+    (* keep *) logic [7:0] nibble_equal;
+    (* keep *) logic [1:0] half_greater;
+    (* keep *) logic [1:0] half_equal;
+
+    for (genvar nibble = 0; nibble < 8; nibble++) begin : g_nibble
+      assign nibble_greater[nibble] = record[4 * nibble +: 4] > split[i][4 * nibble +: 4];
+      assign nibble_equal[nibble] = record[4 * nibble +: 4] == split[i][4 * nibble +: 4];
+    end
+
+    for (genvar half = 0; half < 2; half++) begin : g_half
+      assign half_greater[half] = nibble_greater[4 * half + 3]
+                                | (nibble_equal[4 * half + 3] & nibble_greater[4 * half + 2])
+                                | (nibble_equal[4 * half + 3] & nibble_equal[4 * half + 2] & nibble_greater[4 * half + 1])
+                                | (nibble_equal[4 * half + 3] & nibble_equal[4 * half + 2] & nibble_equal[4 * half + 1] & nibble_greater[4 * half]);
+      assign half_equal[half] = &nibble_equal[4 * half +: 4];
+    end
+
+    assign above[i] = half_greater[1] | (half_equal[1] & (half_greater[0] | half_equal[0]));
+  end
+
   always_comb begin
-    for (int i = 0; i < SPLIT_POINTS; i++)
-      above[i] = at_or_above(record[31:0], split[i]);
     for (int g = 0; g < 9; g++)
       group_count_next[g] = count_seven(above[7 * g +: 7]);
   end
