@@ -20,6 +20,10 @@ detailed route                  DRT         --          --            --        
 placement, 2fef320              placement   -61.9       -1,036        +11.0      --        --     --                `Placement 2fef320`_
 clock tree, 2fef320             CTS         -252.2      -32,800       +11.4      --        --     --                `Clock tree 2fef320`_
 global route, 2fef320           GRT         -323.0      -24,600       +11.9      0         --     --                `Clock tree 2fef320`_
+detailed route, 2fef320         DRT         --          --            --         0         2      --                `Detailed route 2fef320`_
+ECO, 2fef320                    ECO         --          --            --         --        --     --                `Detailed route 2fef320`_
+placement, 4942da7              placement   -40.5       --            +10.8      --        --     --                `Detailed route 2fef320`_
+clock tree, 4942da7             CTS         -230.9 [1]  --            --         --        --     --                `Detailed route 2fef320`_
 ==============================  ==========  ==========  ============  =========  ========  =====  ================  ======================
 
 .. _First synthesis: first_synthesis.rst
@@ -29,3 +33,6 @@ global route, 2fef320           GRT         -323.0      -24,600       +11.9     
 .. _Detailed route: detailed_route_pin_access.rst
 .. _Placement 2fef320: placement_2fef320.rst
 .. _Clock tree 2fef320: clock_tree_2fef320.rst
+.. _Detailed route 2fef320: detailed_route_2fef320.rst
+
+[1] before the tree stage's repair; the ECO of 2fef320 failed on its own SPEF (STA-1670).

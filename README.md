@@ -8,13 +8,15 @@ pairs and sent out east with the losers' indices. The memory channel's 528-bit
 read bus passes through the block in exactly two cycles. The die carries two
 copies, one per channel.
 
-![placed block](runs/3_place.png)
+![routed block, 2fef320](runs/5_route_2fef320.png)
 
-The block is **not signed off**. The layout has been placed, stitched,
-given a clock tree and globally routed; detailed routing stopped at SRAM pin
-access in the last complete run and is being rerun. The table gives the
-measured figures and the run that made each; `signoff/pending` lists every
-open item.
+The block is **not signed off**, and `make signoff` has not yet run to the
+end. The 2fef320 layout was placed, stitched, given a clock tree and routed
+(two router violations left, no antenna violation); its ECO stage stopped
+when OpenSTA refused the SPEF that OpenROAD wrote (STA-1670), so there is no
+final database, GDS or full sign-off run yet (runs, detailed route of
+2fef320). RTL is not frozen. The table gives the measured figures and the
+run that made each; `signoff/pending` lists every open item.
 
 | target | bar | measured | run, commit | state |
 |---|---|---|---|---|
@@ -25,7 +27,7 @@ open item.
 | mutants | 85% of 30, 70% of 20 in control | 28 of 30, 19 of 20 | signoff, 2fef320 | met |
 | equivalence, gate simulation | proved; every run on the netlists | pass on the global-routed netlist | signoff, 84188a3 layout of 345fb6c | open (final netlist) |
 | crossings, structure | every crossing listed and of its scheme | pass on the global-routed netlist | signoff, 6699b6c | open (final netlist) |
-| setup, every mode, SS | slack at least 0 after routing | -61.9 ps at placement; -171.2 ps after global route of the previous RTL | Placement after the RTL timing fixes, 2fef320 | open |
+| setup, every mode, SS | slack at least 0 after routing | -40.5 ps at placement in func (bist not read); -230.9 ps after the clock tree before repair | Rerun with the bucket-map compare tree, 4942da7 | open |
 | hold, every mode, SS and FF | slack at least 0 | +17.5 ps SS, +9.4 ps FF in func after global route; test-mode ring links now balanced by the flow | Scan stitching, clock tree and global route, 345fb6c | open |
 | port-register skew | within 50 ps of the mean | up to 143 ps after the clock tree; the flow now pulls them in | same | open |
 | IR drop, both peaks | at most 2.4% at the peak load | 1.51% VDD, 1.71% VSS at the functional peak, early estimate | Early static IR analysis | open |
