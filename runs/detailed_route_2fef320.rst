@@ -60,9 +60,11 @@ hold WNS, placement (ps)       +11.0        +10.8
 setup WNS, tree, before repair --           -230.9
 =============================  ===========  ===========
 
-The placed figure is within 50 ps of the period. The func figure comes
-from the placement stage's own report; the bist mode was not read on this
-database. After the tree the worst paths seen on the 2fef320 tree (same
+The placed figure is within 50 ps of the period. A plain ``report_checks``
+session on ``3_place.odb`` with placement parasitics and ideal clocks read
+the same -40.5 ps (TNS -3,007 ps) in func and in bist, worst at
+``stage_out_tdata[238]_reg/D``; the bucket map's compare stage is off the
+list. After the tree the worst paths seen on the 2fef320 tree (same
 flow settings) were real core paths, not scan links: the record-ingest
 spare clock gate's enable (-124 ps, a 400 ps slew on an AND3x1 driving
 25 fF, and 136 ps of launch-to-capture skew into the gate) and the
