@@ -119,7 +119,10 @@ foreach {iterm net} $macro_clocks {
   }
 
   set inst [$iterm getInst]
-  set name [string map {. _ [ _ ] _} "[$inst getName]_[[$iterm getMTerm] getName]"]
+  # Plain names only: a backslash left from an escaped bus index in the
+  # instance name ends up inside a SPEF name-map entry, where read_spef
+  # stops with STA-1670 (runs/detailed_route_2fef320.rst).
+  set name [string map [list "\\" "" . _ / _ "\[" _ "\]" _] "[$inst getName]_[[$iterm getMTerm] getName]"]
   set buffer [odb::dbInst_create $block $buffer_master clkbuf_macro_$name]
   set leaf [odb::dbNet_create $block clknet_macro_$name]
   $leaf setSigType CLOCK
