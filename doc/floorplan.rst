@@ -22,19 +22,22 @@ rows (0.27 um) and its width to whole sites (0.054 um). The die adds a 2.16 um
 margin, eight rows, on every side.
 
 The current RTL synthesizes to 78,650 cells, 19,337 of them flops, which come
-to 12,602 um2 at scan size. That gives the figures below, against the first
-estimate of 284 x 142 um that assumed 8,000 um2 of cells.
+to 12,876 um2 at scan size in the frozen RTL (4942da7). That gives the
+figures below, against the first estimate of 284 x 142 um that assumed
+8,000 um2 of cells.
 
-================  ==============  ==============
-figure            first estimate  current RTL
-================  ==============  ==============
-cell area (um2)   8,000           12,602
-core (um)         284 x 142       313.74 x 156.87
-die (um)          288 x 146       318.06 x 161.19
-================  ==============  ==============
+================  ==============  ====================
+figure            first estimate  frozen RTL, 4942da7
+================  ==============  ====================
+cell area (um2)   8,000           12,876
+core (um)         284 x 142       315.36 x 157.68
+die (um)          288 x 146       319.68 x 162.00
+================  ==============  ====================
 
-The outline is fixed at RTL freeze, so these figures change with every
-synthesis until then.
+The outline is fixed from RTL freeze on. The floorplan stage still derives it
+from the synthesized area, and with the frozen RTL that gives the same core
+on every run. After placement, repair buffers and taps bring the utilization
+to 53% (26,249 um2 of cells and macros, rerun of 4942da7).
 
 Channels
 --------

@@ -4,7 +4,7 @@ Shofar-SMD specification
 Shofar-SMD is the coordinate sorter and duplicate marker of one memory
 channel in our sequencing secondary-analysis accelerator. It is a single
 hardened ASAP7 block, ``shofar_smd``, clocked at 1.0 GHz, with 12 SRAM macros
-and about 82,000 placed cells. The die carries two copies of the block, one
+and about 84,000 placed cells. The die carries two copies of the block, one
 per memory channel, and this document covers one of them.
 
 Aligned-record descriptors come in from the west and are sorted into 64
@@ -390,9 +390,19 @@ macro                      use           count  size (um)        area (um2)  inp
 
 With about 8,000 um2 of standard cells the core needs
 ``(12,966 + 8,000) / 0.52``, about 40,300 um2, which at 2:1 gives a first
-estimate of 284 x 142 um. The synthesized netlist holds 12,602 um2 of cells
-at scan size, which gives the measured core of 313.7 x 156.9 um (die
-318.1 x 161.2 um) at 52% utilization. The outline is fixed at RTL freeze.
+estimate of 284 x 142 um. The RTL was frozen at 4942da7. Its synthesized netlist
+holds 12,876 um2 of cells at scan size, which gives the fixed outline:
+
+=========  ====================
+outline    size (um)
+=========  ====================
+core       315.36 x 157.68
+die        319.68 x 162.00
+=========  ====================
+
+Placement brings the utilization to 53% (rerun of 4942da7). From the freeze
+on, an RTL change needs a reason from a report, a review or a failing test,
+written in its commit.
 
 ===================  ===========================================================
 region               contents

@@ -15,7 +15,7 @@ end. The 2fef320 layout was placed, stitched, given a clock tree and routed
 (two router violations left, no antenna violation); its ECO stage stopped
 when OpenSTA refused the SPEF that OpenROAD wrote (STA-1670), so there is no
 final database, GDS or full sign-off run yet (runs, detailed route of
-2fef320). RTL is not frozen. The table gives the measured figures and the
+2fef320). The RTL is frozen at 4942da7 (outline in the specification, Floorplan); from then on an RTL change needs a reason from a report, a review or a failing test, written in its commit, and CI runs coverage beside the bench and mutants. The table gives the measured figures and the
 run that made each; `signoff/pending` lists every open item.
 
 | target | bar | measured | run, commit | state |
@@ -23,8 +23,8 @@ run that made each; `signoff/pending` lists every open item.
 | sort throughput | at most 538 cycles a pass | 522 (2,612 cycles, 5 passes) | bench workload, d29a500 | met |
 | ingest | at least 98% | 99.3% | bench workload, d29a500 | met |
 | pass-through latency | exactly 2 cycles | 2 | bench workload, d29a500 | met |
-| bench and coverage | every run passes, 90% of lines and branches | 12 of 12 runs; 99.1% lines, 98.4% branches | signoff, 2fef320 | met |
-| mutants | 85% of 30, 70% of 20 in control | 28 of 30, 19 of 20 | signoff, 2fef320 | met |
+| bench and coverage | every run passes, 90% of lines and branches | 12 of 12 runs; 99.05% lines, 98.40% branches | signoff --only bench and coverage, 4942da7 RTL | met |
+| mutants | 85% of 30, 70% of 20 in control | 28 of 30, 19 of 20; two survivors (a staging-macro BIST address bit, the bucket stage's eager issue) still need tests | signoff --only mutants, 4942da7 RTL | met, survivors open |
 | equivalence, gate simulation | proved; every run on the netlists | pass on the global-routed netlist | signoff, 84188a3 layout of 345fb6c | open (final netlist) |
 | crossings, structure | every crossing listed and of its scheme | pass on the global-routed netlist | signoff, 6699b6c | open (final netlist) |
 | setup, every mode, SS | slack at least 0 after routing | -40.5 ps at placement in func and in bist; -230.9 ps after the clock tree before repair | Rerun with the bucket-map compare tree, 4942da7 | open |
@@ -57,7 +57,7 @@ Verilator, Icarus Verilog, KLayout, the ASAP7 platform under `$FLOW_HOME`, and
 the `signoff` command, which is the project's sign-off.
 
 ```
-make ci          # the test command: bench, mutants, flow through placement, early sign-off, floorplan check
+make ci          # the test command: bench, mutants, coverage, flow through placement, early sign-off, floorplan check
 make place       # flow through placement in build/flow
 make signoff     # the whole block from a clean checkout, both power loads and the own checks
 ```
