@@ -89,6 +89,11 @@ ring forwarding             every packet for another node leaves unchanged,
                             ring reset. No packet for this node leaves.
 drain                       at the end of each step every expected beat has
                             been seen within a cycle limit
+one-bucket run              in the workload run, 48 records of one bucket
+                            offered back to back are taken on consecutive
+                            edges, and each burst's first beat is taken
+                            exactly ten cycles after its eighth record, as
+                            in *Shofar-SMD binner*, section Worked example
 ==========================  ================================================
 
 A flush started by a ``CONTROL`` write reaches the core at a time that the
@@ -124,12 +129,13 @@ interface that a run covers.
 ==================  ==================================================  =================
 run                 drives and checks                                   covers
 ==================  ==================================================  =================
-``workload``        A first job of 3,072 records fills six buckets to   throughput,
-                    exactly 512. While the DMA model sends these back,  ingest rate,
-                    a second job of 6,000 uniform keys is binned. All   pass-through,
-                    outputs are ready and the pass-through toggles      functional power
-                    half its bits every cycle. Prints the figures       load
-                    below.
+``workload``        Six bursts of one bucket back to back, then a       throughput,
+                    first job of 3,072 records that fills six buckets   ingest rate,
+                    to exactly 512. While the DMA model sends these     bursts read at
+                    back, a second job of 6,000 uniform keys is         issue,
+                    binned. All outputs are ready and the               pass-through,
+                    pass-through toggles half its bits every cycle.     functional power
+                    Prints the figures below.                           load
 ``backpressure``    Long (up to 120 cycles) and random stalls on        stream rules
                     ``stage_out``, then on ``sorted_out`` and
                     ``duplicate_out`` while the next job is binned.
@@ -245,6 +251,11 @@ one run, and most failed several, while the unchanged design passed every
 run.
 The wrapper is a local build aid and is not kept with the bench.
 
+The one-bucket rule was seen to fail on a build of the RTL in which no
+burst is read at issue. There one record of every burst after the first
+waited two extra cycles, and every burst left 12 cycles after its eighth
+record.
+
 Limits
 ------
 
@@ -258,3 +269,17 @@ interface merges it into the running flush, but the bench can't see when the
 write reaches the core. Scan chains are not checked by the shift run,
 because they are stitched after placement, and memory BIST is run only on
 the fakeram simulation models, which never fail.
+
+Nor can the bench see a BIST address that reaches a staging macro
+permuted, for example with one bit inverted. March C- gives the same result
+under any fixed reordering of a macro's words, because its first element
+writes every word before any read and each later read sees the word that
+BIST wrote last. A complete run leaves every word at zero in any order.
+After a run cut by a core reset the words can differ, but the binner writes
+each staging word before it reads it, so none of them reaches
+``stage_out``, not even in the undefined upper half of a flush beat. The
+difference shows only in test mode, where each wrapper's read register
+holds a copy of its input registers, BIST address included, and that copy
+flows on into the staging data path. The interface defines no stream
+output in test mode, so the bench has nothing to compare it with, and only
+scan capture on the netlist observes it.

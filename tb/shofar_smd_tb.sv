@@ -112,6 +112,12 @@ module shofar_smd_tb;
   int ready_percent [3] = '{100, 100, 100};
   int ready_run [3] = '{1, 1, 1};
 
+  // one-bucket run timing
+  bit watch_run = 0;
+  int run_beats = 0;
+  realtime run_accept_times [$];
+  realtime run_burst_times [$];
+
   // BIST window: handshakes there are logged, not modelled
   bit bist_window = 0;
   realtime bist_accept_times [$];
@@ -263,6 +269,8 @@ module shofar_smd_tb;
           error("record accepted before the flush ended");
         binner.bin(record_in_tdata);
         records_total++;
+        if (watch_run)
+          run_accept_times.push_back($realtime);
         if (record_in_tlast)
           binner.flush();
         records_accepted++;
@@ -316,6 +324,11 @@ module shofar_smd_tb;
     end
     expected = binner.expected.pop_front();
     stage_total++;
+    if (watch_run) begin
+      if (run_beats % 4 == 0)
+        run_burst_times.push_back($realtime);
+      run_beats++;
+    end
     if (stage_out_tkeep != expected.keep || stage_out_tdest != expected.dest || stage_out_tlast != expected.last)
       error($sformatf("stage_out framing: tdest %0d tkeep %h tlast %0d, expected tdest %0d tkeep %h tlast %0d",
                       stage_out_tdest, stage_out_tkeep, stage_out_tlast, expected.dest, expected.keep, expected.last));
@@ -820,6 +833,38 @@ module shofar_smd_tb;
     error("STATUS never showed idle");
   endtask
 
+  // A run of one bucket with stage_out ready never waits, because every burst
+  // is read at issue. Each first beat leaves ten cycles after its eighth record.
+  task automatic one_bucket_run(int bucket, int bursts);
+    int gap;
+    int lag;
+
+    watch_run = 1;
+    run_beats = 0;
+    run_accept_times.delete();
+    run_burst_times.delete();
+    for (int i = 0; i < 8 * bursts; i++)
+      push_record(random_record(key_in_bucket(bucket)), 0);
+    drain_stage(2000);
+    watch_run = 0;
+    dma_forget();
+
+    if (run_accept_times.size() != 8 * bursts || run_burst_times.size() != bursts) begin
+      error($sformatf("one-bucket run: %0d records taken, %0d bursts", run_accept_times.size(), run_burst_times.size()));
+      return;
+    end
+    for (int i = 1; i < run_accept_times.size(); i++) begin
+      gap = int'((run_accept_times[i] - run_accept_times[i - 1]) / core_period);
+      if (gap != 1)
+        error($sformatf("one-bucket run: record %0d taken %0d cycles after the one before", i, gap));
+    end
+    for (int burst = 0; burst < bursts; burst++) begin
+      lag = int'((run_burst_times[burst] - run_accept_times[8 * burst + 7]) / core_period);
+      if (lag != 10)
+        error($sformatf("one-bucket run: burst %0d left %0d cycles after its eighth record, expected 10", burst, lag));
+    end
+  endtask
+
   // Runs
   task automatic run_workload();
     int sort_buckets [6] = '{5, 17, 29, 38, 50, 61};
@@ -831,6 +876,7 @@ module shofar_smd_tb;
     realtime peak_end;
 
     ring_read(ADDRESS_PARAMS, params);
+    one_bucket_run(40, 6);
 
     // First job fills six buckets to exactly 512 records.
     foreach (sort_buckets[slot])
