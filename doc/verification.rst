@@ -94,6 +94,13 @@ one-bucket run              in the workload run, 48 records of one bucket
                             edges, and each burst's first beat is taken
                             exactly ten cycles after its eighth record, as
                             in *Shofar-SMD binner*, section Worked example
+out-of-order split points   in the registers run, every record leaves in the
+                            bucket that counts the split points at or below
+                            its key, under three maps whose points rise out
+                            of order inside each group of seven. The model
+                            must give the count that the map was built for,
+                            and every group must see all eight hit patterns
+                            on its points 0 to 2 and on 3 to 5.
 ==========================  ================================================
 
 A flush started by a ``CONTROL`` write reaches the core at a time that the
@@ -197,7 +204,10 @@ run                 drives and checks                                   covers
                     written to a non-uniform map and read back, then
                     records binned by that map (keys at, just below
                     and just above each split point, and keys that
-                    share its upper 16 or 24 bits), and every counter.
+                    share its upper 16 or 24 bits). Then 600 uniform
+                    keys under a random map, three maps that rise
+                    out of order inside each group of seven, the
+                    reset map written back, and every counter.
 ``bist``            BIST start REFUSED with records staged, and         R10
                     refused whole together with a flush or a clear.
                     Started when idle, after which beats offered on
@@ -255,6 +265,16 @@ The one-bucket rule was seen to fail on a build of the RTL in which no
 burst is read at issue. There one record of every burst after the first
 waited two extra cycles, and every burst left 12 cycles after its eighth
 record.
+
+The out-of-order check was seen to fail on the sign-off mutant of the bucket
+map that holds the ``b & c`` term of one full adder's carry at 0. That adder
+counts split points 38 to 40, so a key at or above points 39 and 40 but below
+38 counts two hits short. The first out-of-order map sets those two hits
+without the third, and the registers run failed with 17 errors, the first of
+them bucket 23 sent as two beats where one was expected. None of the earlier
+maps of the run sets those two hits without the third. The ascending ones
+give only runs of hits from point 0 up, and under the random map none of
+the 600 keys falls where they do.
 
 Limits
 ------

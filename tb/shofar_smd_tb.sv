@@ -1520,9 +1520,78 @@ module shofar_smd_tb;
     push_uniform(600, 1);
     drain_stage(8000);
     dma_forget();
+    bin_out_of_order();
 
     check_counters();
     read_expect(ADDRESS_STATUS, 32'd1, "STATUS when idle");
+  endtask
+
+  // Split points out of order inside the groups of seven that the bucket map
+  // counts together (Shofar-SMD binner, section Bucket map). In each map the
+  // points of every group rise in one of the orders below, and the groups are
+  // merged in a random order, so a key's hits in a group are no thermometer
+  // code. Keys at and just below each point give every count from 0 to 63.
+  // The three orders also give every input pattern to each of a group's four
+  // full adders.
+  task automatic bin_out_of_order();
+    int orders [3][7] = '{'{1, 2, 0, 4, 5, 3, 6}, '{2, 0, 1, 5, 3, 4, 6}, '{3, 6, 4, 0, 1, 2, 5}};
+    bit [31:0] rising [SPLIT_POINTS];
+    bit [7:0] patterns [9][2];
+
+    foreach (patterns[group, half])
+      patterns[group][half] = 0;
+
+    foreach (orders[order]) begin
+      int placed [9] = '{default: 0};
+
+      // Map written while idle
+      wait_idle();
+      for (int rank = 0; rank < SPLIT_POINTS; rank++) begin
+        int group;
+        int point;
+        do
+          group = rng.below(9);
+        while (placed[group] == 7);
+        point = 7 * group + orders[order][placed[group]];
+        placed[group]++;
+        rising[rank] = ((rank + 1) << 26) | (rng.next() & 32'h00FF_FFFF);
+        ring_write(ADDRESS_SPLIT + 8'(point), rising[rank]);
+      end
+
+      // Keys just below and at each point
+      for (int rank = 0; rank < SPLIT_POINTS; rank++) begin
+        for (int at = 0; at < 2; at++) begin
+          bit [31:0] key = rising[rank] - 32'd1 + 32'(at);
+          int count = rank + at;
+          if (binner.bucket_of(key) != count)
+            error($sformatf("model bins key %h into bucket %0d, but %0d split points are at or below it",
+                            key, binner.bucket_of(key), count));
+          foreach (patterns[group, half]) begin
+            bit [2:0] hits;
+            for (int i = 0; i < 3; i++)
+              hits[i] = key >= binner.split[7 * group + 3 * half + i];
+            patterns[group][half][hits] = 1;
+          end
+          push_record(random_record(key), rank == SPLIT_POINTS - 1 && at == 1);
+        end
+      end
+      drain_stage(4000);
+      dma_forget();
+    end
+
+    // Every group must have seen all eight patterns on points 0 to 2 and on
+    // points 3 to 5, hits 1 and 2 without hit 0 among them.
+    foreach (patterns[group, half])
+      if (patterns[group][half] != 8'hFF)
+        error($sformatf("split points %0d to %0d saw hit patterns %b only",
+                        7 * group + 3 * half, 7 * group + 3 * half + 2, patterns[group][half]));
+
+    // Reset map back
+    wait_idle();
+    for (int i = 0; i < SPLIT_POINTS; i++)
+      ring_write(ADDRESS_SPLIT + 8'(i), (i + 1) << 26);
+    for (int i = 0; i < SPLIT_POINTS; i++)
+      read_expect(ADDRESS_SPLIT + 8'(i), (i + 1) << 26, $sformatf("SPLIT[%0d] after the reset map is restored", i));
   endtask
 
   task automatic run_bist();
