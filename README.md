@@ -23,8 +23,8 @@ run that made each; `signoff/pending` lists every open item.
 | sort throughput | at most 538 cycles a pass | 522 (2,612 cycles, 5 passes) | bench workload, d29a500 | met |
 | ingest | at least 98% | 99.3% | bench workload, d29a500 | met |
 | pass-through latency | exactly 2 cycles | 2 | bench workload, d29a500 | met |
-| bench and coverage | every run passes, 90% of lines and branches | 12 of 12 runs; 99.05% lines, 98.40% branches | signoff --only bench and coverage, 4942da7 RTL | met |
-| mutants | 85% of 30, 70% of 20 in control | 28 of 30, 19 of 20; two survivors (a staging-macro BIST address bit, the bucket stage's eager issue) still need tests | signoff --only mutants, 4942da7 RTL | met, survivors open |
+| bench and coverage | every run passes, 90% of lines and branches | 12 of 12 runs, 17 of 17 items; 99.05% lines, 98.40% branches | signoff --only bench and coverage, 05ebe3c | met |
+| mutants | 85% of 30, 70% of 20 in control | 29 of 30, 20 of 20; the survivor (a staging macro's BIST address bit inverted) is a listed weakness of the bench, since March C- gives the same result under any fixed reordering of words | signoff --only mutants, 05ebe3c | met |
 | equivalence, gate simulation | proved; every run on the netlists | pass on the global-routed netlist | signoff, 84188a3 layout of 345fb6c | open (final netlist) |
 | crossings, structure | every crossing listed and of its scheme | pass on the global-routed netlist | signoff, 6699b6c | open (final netlist) |
 | setup, every mode, SS | slack at least 0 after routing | -40.5 ps at placement in func and in bist; -230.9 ps after the clock tree before repair | Rerun with the bucket-map compare tree, 4942da7 | open |
