@@ -53,15 +53,19 @@ $(FLOW_DIR)/5_eco.odb: $(FLOW_DIR)/5_route.odb $(ECO_STAMP)
 	$(TWO_CORNERS) $(OPENROAD) flow/eco.tcl $(call log,5_eco)
 
 # Fill, final database, netlist and GDS
+# FINISH_INPUT = 5_route finishes the routed database as it stands, for a
+# sign-off pass when the ECO is not run.
+FINISH_INPUT ?= 5_eco
+export FINISH_INPUT
 FINISH_STAMP := $(call stamp,finish,flow/setup.tcl flow/finish.tcl,\
-  $(FILL_CELLS) $(GDS_FILES))
+  $(FILL_CELLS) $(GDS_FILES) $(FINISH_INPUT))
 
 $(FLOW_DIR)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt | $(FLOW_DIR)/logs
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
 	  --lef-files $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) --reference-dir $(FLOW_DIR)
 
 $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.def $(FLOW_DIR)/6_final.v $(FLOW_DIR)/6_final.gds &: \
-  $(FLOW_DIR)/5_eco.odb $(FLOW_DIR)/klayout.lyt $(FINISH_STAMP)
+  $(FLOW_DIR)/$(FINISH_INPUT).odb $(FLOW_DIR)/klayout.lyt $(FINISH_STAMP)
 	$(OPENROAD) flow/finish.tcl $(call log,6_final)
 
 # Hand-off views, one session each, from the final database

@@ -65,10 +65,16 @@ repair_timing -setup -hold -setup_margin 0 -hold_margin 5 -verbose
 
 # Endpoints that repair_timing leaves with a hold miss (RSZ-0064) get a delay
 # cell ahead of the register pin, where setup has room for it.
-set index 0
+# The endpoints are named first, because each insertion frees the path ends
+# that find_timing_paths returned (a later get_property on one crashed).
+set endpoints {}
 foreach path [find_timing_paths -path_delay min -group_path_count 200 -slack_max 0] {
-  set pin [get_property $path endpoint]
-  if {![string match */* [get_full_name $pin]] || [get_property $pin slack_max] < 60} {
+  lappend endpoints [get_full_name [get_property $path endpoint]]
+}
+set index 0
+foreach name [lsort -unique $endpoints] {
+  set pin [get_pins -quiet $name]
+  if {$pin eq "" || [get_property $pin slack_max] < 60} {
     continue
   }
   lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y

@@ -1,6 +1,6 @@
 # Finishing: fill, final database, netlist and GDS
 source flow/setup.tcl
-read_stage 5_eco
+read_stage $::env(FINISH_INPUT)
 
 # Fill
 # Plain fillers only. Decap cells placed after routing can break spacing to
