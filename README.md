@@ -8,7 +8,7 @@ pairs and sent out east with the losers' indices. The memory channel's 528-bit
 read bus passes through the block in exactly two cycles. The die carries two
 copies, one per channel.
 
-![routed block, 2fef320](runs/5_route_2fef320.png)
+![routed block, rerun of 4942da7 with the flow of b5bbbee](runs/5_route_b5bbbee.png)
 
 The block is **not signed off**, and `make signoff` has not yet run to the
 end. The 2fef320 layout was placed, stitched, given a clock tree and routed
