@@ -59,6 +59,20 @@ estimates clock wires at 51 ohm/um, while M5, near which they are routed, has
 19 ohm/um. The tree is therefore sized with ``set_wire_rc -clock -layer M5``,
 which gives a shorter and better balanced tree than the platform's figure.
 
+Before the tree is built every clock gate is made LVT, ``ICGx4`` for the
+four shift-group gates and the ring gate and ``ICGx2`` for the rest. The RTL
+instantiates RVT ``ICGx1`` cells, and on the first full pass a group gate
+drove its tree root with a 150 ps slew at SS while the LVT buffers around it
+moved far less between corners. Branches that were late at SS were then
+early at FF, and hold repair at FF put delay cells on input paths that
+needed the time for setup at SS. For the same reason every buffer and mux
+of the built tree is marked don't-touch before the first repair, since
+timing repair would otherwise swap tree buffers to SLVT on critical paths.
+The flag stays in the database, so the routing and ECO stages leave those
+cells alone too. The gates themselves stay free, because a don't-touch
+load stops ``repair_design`` from buffering the gate's enable net
+(RSZ-3006).
+
 The SRAM clock pins are taken off the net before the tree is built, because
 the tree builder would put the 12 macros on a tree of their own that arrives
 well before the flops. Afterwards each macro clock pin gets its own buffer

@@ -26,6 +26,23 @@ check_constraints $::env(FLOW_SDC)
 
 set block [ord::get_db_block]
 
+# Clock gates
+# The RTL instantiates RVT x1 gates. At SS an x1 shift-group gate took 103 ps
+# at a 150 ps slew into its tree root, while the LVT tree buffers moved far
+# less between corners, so branches that were late at SS were early at FF.
+# Hold repair at FF then put delay cells on paths that SS needed for setup.
+# Every gate is made LVT, x2, and the shift-group and ring gates x4.
+set resized 0
+foreach inst [$block getInsts] {
+  if {![string match ICGx* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set drive [expr {[string match u_shift_phase.* [$inst getName]] ? 4 : 2}]
+  $inst swapMaster [[ord::get_db] findMaster ICGx${drive}_ASAP7_75t_L]
+  incr resized
+}
+utl::report "$resized clock gates made LVT"
+
 # SRAM clock pins off the tree
 # The tree builder puts macros on a tree of their own, which arrives well
 # before the flops'. The pins go back onto the register tree below.
@@ -316,6 +333,49 @@ report_worst_slack -min
 # The fakeram inputs need 50 ps of hold at both corners. The hold margin covers
 # only part of the step from placement to extracted parasitics, because every
 # macro input pays for it in buffers. Routing and the ECO repair again.
+# Clock buffers kept from repair
+# Timing repair otherwise swaps tree buffers to SLVT on critical paths, which
+# changes their delay differently at SS and FF and reorders the branches. The
+# flag stays in the database for the later stages, and global_connect skips
+# a don't-touch cell, so the new tree cells get their supplies first.
+global_connect
+set pending {}
+foreach port {core_clk ring_clk test_clk} {
+  lappend pending [[$block findBTerm $port] getNet]
+}
+set seen {}
+set kept 0
+while {[llength $pending]} {
+  set pending [lassign $pending net]
+  if {[dict exists $seen [$net getName]]} {
+    continue
+  }
+  dict set seen [$net getName] 1
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    # a clock gate is sequential, and passes the clock on from CLK only
+    set gate [string match ICG* [$master getName]]
+    if {![$iterm isInputSignal] || [$master isBlock] || ($gate && [[$iterm getMTerm] getName] ne "CLK")
+        || (!$gate && [$master isSequential])} {
+      continue
+    }
+    # Gates stay free, since a don't-touch load stops repair_design from
+    # buffering its enable net (RSZ-3006).
+    if {!$gate && ![$inst isDoNotTouch]} {
+      $inst setDoNotTouch 1
+      incr kept
+    }
+    foreach output [$inst getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+        lappend pending [$output getNet]
+      }
+    }
+  }
+}
+utl::report "$kept clock tree cells kept from repair"
+estimate_parasitics -placement
+
 repair_timing -setup -hold -setup_margin 10 -hold_margin 10 -repair_tns 100 -verbose
 detailed_placement
 check_placement -verbose
