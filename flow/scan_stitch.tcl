@@ -392,6 +392,36 @@ for {set group 0} {$group < $groups} {incr group} {
       lset chain end [lindex $chain $i]
       lset chain $i $end
     }
+
+    # Nor may a lockup latch follow it, because sign-off counts the latch's D
+    # pin as a second load on the first stage. Such a stage moves ahead of
+    # the nearest flop of the chain on its own clock net.
+    for {set i 0} {$i < [llength $chain] - 1} {incr i} {
+      set flop [lindex $chain $i]
+      set clock [output_net $flop CLK]
+      if {![string match *first_stage* [$flop getName]]
+          || [output_net [lindex $chain [expr {$i + 1}]] CLK] eq $clock} {
+        continue
+      }
+      set best -1
+      for {set k 0} {$k < [llength $chain]} {incr k} {
+        set other [lindex $chain $k]
+        if {$k != $i && ![string match *first_stage* [$other getName]]
+            && [output_net $other CLK] eq $clock
+            && ($best < 0 || abs($k - $i) < abs($best - $i))} {
+          set best $k
+        }
+      }
+      if {$best < 0} {
+        utl::warn FLW 11 "[$flop getName] has no flop on its clock net in its chain"
+        continue
+      }
+      set chain [lreplace $chain $i $i]
+      if {$best > $i} {
+        incr best -1
+      }
+      set chain [linsert $chain $best $flop]
+    }
     lappend chains $chain
   }
 }
