@@ -94,7 +94,7 @@ $(VIEW_DIR)/shofar_smd_%.sdc: $(VIEW_DIR)/shofar_smd_slow.spef $(VIEW_STAMP)
 signoff: $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.gds $(FLOW_DIR)/1_synth.v views
 	status=0; \
 	for load in func shift; do \
-	  signoff run signoff/shofar_smd.toml -D load=$$load --out build/signoff/shofar_smd-$$load -j $(THREADS) || status=1; \
+	  signoff run signoff/shofar_smd.toml -D load=$$load --record --out build/signoff/shofar_smd-$$load -j $(THREADS) || status=1; \
 	done; \
 	$(MAKE) checks || status=1; \
 	exit $$status

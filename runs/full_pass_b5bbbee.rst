@@ -111,3 +111,83 @@ stands (``FINISH_INPUT = 5_route``), without the ECO's repairs. Finishing
 placed 674,134 fillers and wrote the GDS in about three minutes. The flow's
 own static IR figure, fed over every top strap, is 0.33% on VDD and 0.32%
 on VSS.
+
+Clock gates and tree buffers (e02a0c6)
+--------------------------------------
+
+From the tree reading above, e02a0c6 makes every clock gate LVT before the
+tree is built (x4 for the shift-group and ring gates, x2 for the rest) and
+marks every buffer and mux of the built tree don't-touch before the first
+repair. It was run from the same ``3_stitch.odb`` through global route, at
+four threads instead of eight, beside the sign-off pass. The first try also
+marked the gates, and global route then stopped in ``repair_design``::
+
+  [ERROR RSZ-3006] Failed to insert buffer before loads for net u_binner.u_bucket_map.u_compare_gate.enable
+
+so the gates stay free. ``global_connect`` skips don't-touch cells, so it
+now runs before the flag is set.
+
+==============================  =================  =================
+figure, flow's own, SS          first full pass    e02a0c6
+==============================  =================  =================
+tree, before repair             -230.9 ps          -186.2 ps
+tree, after repair              -99.4 ps           -21.1 ps
+tree TNS after repair           -23.5 ns           -0.85 ns
+global route, before repair     -153.1 ps          -45.5 ps
+global route, after repair      -101.8 ps          -57.7 ps
+global route TNS                -2.67 ns           -0.22 ns
+hold at global route, SS / FF   0.0 / -10.1 ps     +10.0 / +4.0 ps
+core_clk arrival, SS            530 / 593 / 720    523 / 560 / 660
+==============================  =================  =================
+
+The 26 endpoints left after global route are port paths, ``stage_out_tdata``
+outputs and ``beat_data`` inputs from ``bucket_in_tdata`` (-39.7 ps on a
+plain placement-parasitics reading). The arrivals under one gate still spread by up to
+137 ps, which the tree builder does not level across gated branches
+(CTS-0132). This version has not been routed.
+
+Sign-off, functional load
+-------------------------
+
+``make signoff FINISH_INPUT=5_route`` wrote the views and ran ``signoff run``
+on the functional load (70 min at eight threads, most of it in the routing
+and timing checks)::
+
+  SIGNOFF FAIL shofar_smd-func (not signed off): 11 passed; failed: gatesim, equiv, rtl, crossings,
+  placement, macros, grid, antenna, power, ir, drc, lvs, corners, parasitics; open: routing, slack,
+  clocks, electrical, record
+
+All the failed checks but crossings failed only because their pending rows
+had nothing left under them, so those rows are gone. The real misses:
+
+==========================  ==============================================================
+check                       figure
+==========================  ==============================================================
+setup, func and bist        -634 ps at SS, ``scan_enable`` into ``u_group_gate_1`` ENA,
+                            421 endpoints, TNS -43.5 ns (-290 ps TT, -94 ps FF)
+hold, func and bist         -10.5 ps at FF, 79 endpoints
+hold, shift and capture     -140 ps at SS, ``response_read_data`` into
+                            ``u_ring_node.serve_read_data``, 36 endpoints
+port-register skew          90.8 ps at SS (``u_shift_phase.phase[1]``, 4 of 2,215)
+clock-pin slew              69.6 ps at TT, 12 pins
+signal slew                 218 pins over 0.32 ns at SS, worst 668 ps
+routing                     the 2 M4 spacing markers above
+crossings                   acknowledge synchronizer's first stage feeds ``scan_lockup_8_12``
+record                      no row in ``runs/signoff.csv``; ``make signoff`` now passes
+                            ``--record``
+==========================  ==============================================================
+
+The ``scan_enable`` miss comes from the flow: from the tree on it gave the
+port a setup false path, so nothing buffered its fan-out, while sign-off
+times it against the port's 0.5 ns budget in func and bist. The flow must
+stop excepting it. The hold misses are what the skipped ECO was for. The
+functional IR drop read 1.06% (7.4 mV) at the bumps, power 73.2 mW at TT
+(26.9 mW in the SRAMs, an estimate from the fakeram views), DRC 0 judged
+markers on 109 of 544 windows, and equivalence, gate simulation, LVS and
+the grid passed. The project's own checks on the same final netlist and
+database: scan shift through all 16 chains passed (1,207 to 1,208 flops,
+spread 0.08%), BIST passed and failed as it must with a stuck bit, no
+control output is unknown after reset, SLVT is 1.01% of cells, the three
+merge nodes are single-cycle (worst compare slack +96.2 ps), and the clock
+figures failed: ``core_clk`` skew 283.3 ps with a flop 187.3 ps off the
+mean, at 54.66% utilization.

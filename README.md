@@ -10,32 +10,49 @@ copies, one per channel.
 
 ![routed block, rerun of 4942da7 with the flow of b5bbbee](runs/5_route_b5bbbee.png)
 
-The block is **not signed off**, and `make signoff` has not yet run to the
-end. The 2fef320 layout was placed, stitched, given a clock tree and routed
-(two router violations left, no antenna violation); its ECO stage stopped
-when OpenSTA refused the SPEF that OpenROAD wrote (STA-1670), so there is no
-final database, GDS or full sign-off run yet (runs, detailed route of
-2fef320). The RTL is frozen at 4942da7 (outline in the specification, Floorplan); from then on an RTL change needs a reason from a report, a review or a failing test, written in its commit, and CI runs coverage beside the bench and mutants. The table gives the measured figures and the
-run that made each; `signoff/pending` lists every open item.
+The block is **not signed off**. The first whole sign-off pass ran on the
+frozen RTL (4942da7) with the flow of 49a1623, from synthesis to GDS, with
+the routed database finished as it stood, because the ECO's detailed
+route restarted over the whole block and was stopped (runs, first full pass
+of the frozen RTL). `signoff run` gave SIGNOFF FAIL for the functional load:
+stale pending rows aside, the misses are setup on the `scan_enable`
+fan-out (-634 ps at SS), hold at FF and in the test modes, port-register
+skew, slew, two router markers and one synchronizer crossing. The shift
+load was still running when these figures were written. The RTL is frozen
+at 4942da7 (outline in the specification, Floorplan); from then on an RTL
+change needs a reason from a report, a review or a failing test, written in
+its commit, and CI runs coverage beside the bench and mutants. Since the
+pass, e02a0c6 made the clock gates LVT and kept the tree's buffers from
+repair, which took global route from -101.8 ps to -57.7 ps at SS (flow's
+figure, not routed), and 8485976 keeps lockups off synchronizer first
+stages; neither is in the sign-off figures below. The table gives the
+measured figures and the run that made each; `signoff/pending` lists every
+open item.
 
 | target | bar | measured | run, commit | state |
 |---|---|---|---|---|
-| sort throughput | at most 538 cycles a pass | 522 (2,612 cycles, 5 passes) | bench workload, d29a500 | met |
-| ingest | at least 98% | 99.3% | bench workload, d29a500 | met |
-| pass-through latency | exactly 2 cycles | 2 | bench workload, d29a500 | met |
-| bench and coverage | every run passes, 90% of lines and branches | 12 of 12 runs, 17 of 17 items; 99.05% lines, 98.40% branches | signoff --only bench and coverage, 05ebe3c | met |
-| mutants | 85% of 30, 70% of 20 in control | 29 of 30, 20 of 20; the survivor (a staging macro's BIST address bit inverted) is a listed weakness of the bench, since March C- gives the same result under any fixed reordering of words | signoff --only mutants, 05ebe3c | met |
-| equivalence, gate simulation | proved; every run on the netlists | pass on the global-routed netlist | signoff, 84188a3 layout of 345fb6c | open (final netlist) |
-| crossings, structure | every crossing listed and of its scheme | pass on the global-routed netlist | signoff, 6699b6c | open (final netlist) |
-| setup, every mode, SS | slack at least 0 after routing | -40.5 ps at placement in func and in bist; -230.9 ps after the clock tree before repair | Rerun with the bucket-map compare tree, 4942da7 | open |
-| hold, every mode, SS and FF | slack at least 0 | +17.5 ps SS, +9.4 ps FF in func after global route; test-mode ring links now balanced by the flow | Scan stitching, clock tree and global route, 345fb6c | open |
-| port-register skew | within 50 ps of the mean | up to 143 ps after the clock tree; the flow now pulls them in | same | open |
-| IR drop, both peaks | at most 2.4% at the peak load | 1.51% VDD, 1.71% VSS at the functional peak, early estimate | Early static IR analysis | open |
-| SLVT share | at most 25% of cells | 0% at placement | Placement after the RTL timing fixes, 2fef320 | open (final netlist) |
-| merge compare and select | one cycle, no exception | passes on a trial placement | own check | open (final netlist) |
-| 16 chains within 2%, lockups | own scan shift simulation | 16 chains of 1,208 to 1,209 flops, 330 lockups; simulation passed on a trial placement | own check | open (final netlist) |
-| memory BIST on all 12 SRAMs | own simulation through the ring | passes on the synthesized netlist, and fails as it must with one stuck bit | own check, 2fef320 | open (final netlist) |
-| no unknown control output after reset | own four-state run | passes on the RTL and the synthesized netlist | own check, 2fef320 | open (final netlist) |
+| sort throughput | at most 538 cycles a pass | 522 (2,612 cycles, 5 passes) | signoff bench, first whole pass (49a1623) | met |
+| ingest | at least 98% | 99.2% | same | met |
+| pass-through latency | exactly 2 cycles | 2 | same | met |
+| bench and coverage | every run passes, 90% of lines and branches | 12 of 12 runs, 17 of 17 items; 99.05% lines, 98.40% branches | same | met |
+| mutants | 85% of 30, 70% of 20 in control | 29 of 30, 20 of 20; the survivor (a staging macro's BIST address bit inverted) is a listed weakness of the bench, since March C- gives the same result under any fixed reordering of words | same | met |
+| equivalence, gate simulation | proved; every run on the netlists | pass on the final netlist | same | met |
+| crossings | every crossing listed and of its scheme | 11 of 12; the acknowledge synchronizer's first stage feeds a lockup latch | same | open (fixed in 8485976, not rebuilt) |
+| setup, every mode, SS | slack at least 0 | -634 ps in func and bist (scan_enable fan-out), +722 ps shift, +318 ps capture | same | open |
+| hold, every mode and corner | slack at least 0 | -10.5 ps FF in func and bist; -140 ps SS in shift and capture | same | open |
+| port-register skew | within 50 ps of the mean | 90.8 ps at SS (4 of 2,215 registers) | same | open |
+| clock-pin slew | at most 60 ps at TT | 69.6 ps (12 pins) | same | open |
+| signal slew | at most 0.32 ns | 218 pins over at SS, worst 668 ps | same | open |
+| routing, DRC, LVS, antennas | clean | 2 M4 spacing markers at stacked staging macros; DRC 0 judged markers on 109 of 544 windows, LVS and antennas pass | same | open |
+| IR drop, functional peak | at most 2.4% | 1.06% (7.4 mV) | same | met |
+| IR drop, shift peak | at most 2.4% | not yet read | -- | open |
+| power, functional load | reported | 73.2 mW at TT, 26.9 mW of it in the SRAMs (estimate) | same | -- |
+| SLVT share | at most 25% of cells | 1.01% (934 of 92,171) | own check, final netlist of the first whole pass | met |
+| merge compare and select | one cycle, no exception | 3 nodes single-cycle, worst compare slack +96.2 ps | same | met |
+| 16 chains within 2%, lockups | own scan shift simulation | 16 chains of 1,207 to 1,208 flops, 339 lockups; shift passed (spread 0.08%) | same | met |
+| memory BIST on all 12 SRAMs | own simulation through the ring | passes, and fails as it must with one stuck bit | same | met |
+| no unknown control output after reset | own four-state run | passes on the RTL and the final netlist | same | met |
+| skew and insertion | own clock figures | core_clk skew 283.3 ps, a flop 187.3 ps off the mean; utilization 54.66% | same | open |
 
 Figures that rest on the fakeram views (SRAM timing and power) are estimates.
 
