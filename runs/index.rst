@@ -24,6 +24,13 @@ detailed route, 2fef320         DRT         --          --            --        
 ECO, 2fef320                    ECO         --          --            --         --        --     --                `Detailed route 2fef320`_
 placement, 4942da7              placement   -40.5       --            +10.8      --        --     --                `Detailed route 2fef320`_
 clock tree, 4942da7             CTS         -230.9 [1]  --            --         --        --     --                `Detailed route 2fef320`_
+clock tree, b5bbbee             CTS         -99.4       -23,459       +9.9       --        --     --                `Full pass b5bbbee`_
+global route, b5bbbee           GRT         -101.8      -2,671        -10.1      0         --     --                `Full pass b5bbbee`_
+detailed route, b5bbbee         DRT         -88.8 [2]   -3,099 [2]    -30.9 [2]  0         2      --                `Full pass b5bbbee`_
+ECO, b5bbbee                    ECO         -148.2 [3]  -7,850 [3]    -11.9 [3]  --        --     --                `Full pass b5bbbee`_
+sign-off func, b5bbbee          final       -634        -43,530       -140       --        2      14,216            `Full pass b5bbbee`_
+clock tree, e02a0c6             CTS         -21.1       -848          +7.7       --        --     --                `Full pass b5bbbee`_
+global route, e02a0c6           GRT         -57.7       -215          +4.0       0         --     --                `Full pass b5bbbee`_
 ==============================  ==========  ==========  ============  =========  ========  =====  ================  ======================
 
 .. _First synthesis: first_synthesis.rst
@@ -34,5 +41,8 @@ clock tree, 4942da7             CTS         -230.9 [1]  --            --        
 .. _Placement 2fef320: placement_2fef320.rst
 .. _Clock tree 2fef320: clock_tree_2fef320.rst
 .. _Detailed route 2fef320: detailed_route_2fef320.rst
+.. _Full pass b5bbbee: full_pass_b5bbbee.rst
 
 [1] before the tree stage's repair; the ECO of 2fef320 failed on its own SPEF (STA-1670).
+[2] placement parasitics on the routed database.
+[3] extracted, before the ECO's repair; the ECO stopped (a crash, then a detailed route that restarted over the whole block).
