@@ -139,6 +139,13 @@ pin with no access point) on nets that were not touched, and the stage then
 routes every signal net again along the kept guides. It writes
 ``reports/5_eco.txt`` with the extracted slack before and after.
 
+On the first full pass of the frozen RTL the ECO's detailed route did not
+stay incremental. It started over the whole block (1.39 million markers in
+its first pass, 45 GB), which would have taken as long as the first route,
+so it was stopped. ``make signoff FINISH_INPUT=5_route`` finishes the routed
+database as it stands for such a pass, and the ECO's misses then stay in
+the sign-off figures.
+
 Finishing
 ---------
 
