@@ -38,11 +38,13 @@ doubles their derate. Any figure that depends on them is an estimate.
 The flow times the functional SDC (``flow/constraints/func.sdc``), which
 leaves ``scan_enable`` free, so the four group gates pass the clock to the
 timer. The shift paths, which are only a flop's output wire to the next
-flop's scan input, then get their hold repaired with everything else. From
-the clock tree on, the flow also sets a setup false path from the
-``scan_enable`` port, so that its fan-out to every SE pin is not repaired.
-Note that sign-off has no such exception and times that fan-out in func,
-bist and capture against the port's budget.
+flop's scan input, then get their hold repaired with everything else. The
+chain links get no setup check in the flow, since shift runs at 2.5 ns and
+sign-off judges them in the shift mode. The port's own fan-out to the SE
+pins and the group gates keeps its setup check, because sign-off times it
+against the port's 0.5 ns budget in func, bist and capture. An earlier flow
+excepted it too, and the first whole sign-off pass then missed setup by
+634 ps at SS on it.
 
 Clock tree
 ----------

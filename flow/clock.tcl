@@ -19,8 +19,7 @@ read_constraints $::env(FLOW_SDC)
 # Scan enable left free
 # With the case on scan_enable the shift paths have no hold check, and the
 # group gates would pass no clock. Left free, the flow repairs hold on the
-# chains too. Its own fan-out is held constant in every signed-off mode, so
-# its setup is not worth repairing.
+# chains too.
 free_scan_enable
 check_constraints $::env(FLOW_SDC)
 

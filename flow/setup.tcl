@@ -75,8 +75,9 @@ proc move_scan_enable_case {} {
 # and a held port would also pass no clock through the group gates. Left
 # free, the flow repairs hold on the chains too. Setup of the chain links is
 # no 1 GHz path: shift runs on test_clk at 2.5 ns and sign-off judges it in
-# the shift mode, so the flow's func view gives the links and the port no
-# setup check, and spends no repair on them.
+# the shift mode, so the flow's func view gives the links no setup check.
+# The port's own fan-out keeps its setup check, because sign-off times it
+# against the port's 0.5 ns budget in func and bist.
 proc free_scan_enable {} {
   unset_case_analysis [get_ports scan_enable]
   set flops [get_cells -filter "ref_name =~ SDF*" *]
@@ -84,7 +85,6 @@ proc free_scan_enable {} {
     unset_case_analysis [get_pins -of_objects $flops -filter "lib_pin_name == SE"]
     set_false_path -setup -to [get_pins -of_objects $flops -filter "lib_pin_name == SI"]
   }
-  set_false_path -setup -from [get_ports scan_enable]
 }
 
 # Every macro placed, fixed, R0 or MY, on the manufacturing grid, inside the
