@@ -96,5 +96,5 @@ signoff: $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.gds $(FLOW_DIR)/1_synth.v v
 	for load in func shift; do \
 	  signoff run signoff/shofar_smd.toml -D load=$$load --record --out build/signoff/shofar_smd-$$load -j $(THREADS) || status=1; \
 	done; \
-	$(MAKE) checks || status=1; \
+	$(MAKE) -k checks || status=1; \
 	exit $$status

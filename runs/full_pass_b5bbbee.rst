@@ -191,3 +191,16 @@ control output is unknown after reset, SLVT is 1.01% of cells, the three
 merge nodes are single-cycle (worst compare slack +96.2 ps), and the clock
 figures failed: ``core_clk`` skew 283.3 ps with a flop 187.3 ps off the
 mean, at 54.66% utilization.
+
+Sign-off, shift load
+--------------------
+
+The shift load ran next in the same ``make signoff`` and ended with SIGNOFF
+FAIL. Its timing, routing, clock and slew misses are those of the functional
+load, since both read the same modes on the same database. IR drop at the
+shift peak read 0.30% (2.1 mV) and power 20.0 mW. The own checks that
+``make signoff`` runs after both loads stopped at the first failure: reset,
+SLVT and merge passed and the clock figures failed as above, so the BIST and
+scan shift simulations did not run there. They passed in a ``make -k checks``
+on the same final netlist and database beforehand, and ``make signoff`` now
+runs its checks with ``-k``.

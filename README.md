@@ -14,11 +14,11 @@ The block is **not signed off**. The first whole sign-off pass ran on the
 frozen RTL (4942da7) with the flow of 49a1623, from synthesis to GDS, with
 the routed database finished as it stood, because the ECO's detailed
 route restarted over the whole block and was stopped (runs, first full pass
-of the frozen RTL). `signoff run` gave SIGNOFF FAIL for the functional load:
+of the frozen RTL). `signoff run` gave SIGNOFF FAIL for both loads:
 stale pending rows aside, the misses are setup on the `scan_enable`
 fan-out (-634 ps at SS), hold at FF and in the test modes, port-register
-skew, slew, two router markers and one synchronizer crossing. The shift
-load was still running when these figures were written. The RTL is frozen
+skew, slew, two router markers and one synchronizer crossing. The shift load
+read the same misses, with IR drop at 0.30%. The RTL is frozen
 at 4942da7 (outline in the specification, Floorplan); from then on an RTL
 change needs a reason from a report, a review or a failing test, written in
 its commit, and CI runs coverage beside the bench and mutants. Since the
@@ -45,7 +45,7 @@ open item.
 | signal slew | at most 0.32 ns | 218 pins over at SS, worst 668 ps | same | open |
 | routing, DRC, LVS, antennas | clean | 2 M4 spacing markers at stacked staging macros; DRC 0 judged markers on 109 of 544 windows, LVS and antennas pass | same | open |
 | IR drop, functional peak | at most 2.4% | 1.06% (7.4 mV) | same | met |
-| IR drop, shift peak | at most 2.4% | not yet read | -- | open |
+| IR drop, shift peak | at most 2.4% | 0.30% (2.1 mV) | signoff, shift load of the first whole pass (49a1623) | met |
 | power, functional load | reported | 73.2 mW at TT, 26.9 mW of it in the SRAMs (estimate) | same | -- |
 | SLVT share | at most 25% of cells | 1.01% (934 of 92,171) | own check, final netlist of the first whole pass | met |
 | merge compare and select | one cycle, no exception | 3 nodes single-cycle, worst compare slack +96.2 ps | same | met |
