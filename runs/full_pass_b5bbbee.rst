@@ -204,3 +204,18 @@ SLVT and merge passed and the clock figures failed as above, so the BIST and
 scan shift simulations did not run there. They passed in a ``make -k checks``
 on the same final netlist and database beforehand, and ``make signoff`` now
 runs its checks with ``-k``.
+
+Scan enable with a setup check (7b45528)
+----------------------------------------
+
+With the port's setup false path gone, a rerun from synthesis at four
+threads (flow of 7b45528, beside the sign-off pass) read at its clock tree::
+
+  slow setup_wns -398.0 tns -3270968.4 hold_wns 6.3 tns 0.0
+  fast setup_wns -175.1 tns -333145.4 hold_wns 7.7 tns 0.0
+
+Nearly every SE pin now misses, even at FF, so the timing repair cannot
+mend the ``scan_enable`` fan-out one path at a time. It needs a buffer tree
+of its own that reaches about 19,300 SE pins within the port's budget. The
+run was still in global route when the session ended and was not judged
+further.

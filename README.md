@@ -25,7 +25,7 @@ its commit, and CI runs coverage beside the bench and mutants. Since the
 pass, e02a0c6 made the clock gates LVT and kept the tree's buffers from
 repair, which took global route from -101.8 ps to -57.7 ps at SS (flow's
 figure, not routed), and 8485976 keeps lockups off synchronizer first
-stages; neither is in the sign-off figures below. The table gives the
+stages, and 7b45528 gives the `scan_enable` fan-out a setup check in the flow (its clock-tree stage then read -398 ps at SS with TNS -3,271 ns, so that fan-out needs a designed buffer tree); none of these is in the sign-off figures below. The table gives the
 measured figures and the run that made each; `signoff/pending` lists every
 open item.
 
