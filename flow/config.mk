@@ -34,10 +34,16 @@ TIE_LOW_CELL := TIELOx1_ASAP7_75t_R
 FLOW_SDC := flow/constraints/func.sdc
 
 # Floorplan
+# The outline was fixed at RTL freeze from the specification's Floorplan
+# section, so that a change of synthesis can't move it. 52% and 2:1 are the
+# figures it was sized for, which the floorplan check holds it to.
+CORE_WIDTH_UM := 315.36
+CORE_HEIGHT_UM := 157.68
+CORE_MARGIN_UM := 2.16
 CORE_UTILIZATION := 52
 CORE_ASPECT := 2
-CORE_MARGIN_UM := 2.16
 MACRO_HALO_UM := 2
+MACRO_STACK_GAP_UM := 2
 HOLD_BUFFERS_PER_INPUT := 5
 HOLD_CHANNEL_FILL := 0.5
 CHANNEL_FILL := 0.75

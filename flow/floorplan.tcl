@@ -9,12 +9,10 @@ read_verilog $flow_dir/1_synth.v
 link_design $::env(DESIGN_TOP)
 kit_setup
 
-# Outline from the measured area
-# Each plain flop counts at the area of the scan flop that replaces it, so the
-# 52% holds for the scan-inserted netlist.
-set db [ord::get_db]
+# Outline by number
+# Cell area is still measured for the report, with each plain flop at the
+# area of the scan flop that replaces it.
 set block [ord::get_db_block]
-set units [$block getDbUnitsPerMicron]
 set cell_area 0
 set macro_area 0
 foreach inst [$block getInsts] {
@@ -26,17 +24,8 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-set core_area [expr {($cell_area + $macro_area) * 100.0 / $::env(CORE_UTILIZATION)}]
-foreach lib [$db getLibs] {
-  set site [$lib findSite $::env(SITE)]
-  if {$site ne "NULL"} {
-    break
-  }
-}
-set row_height [expr {[$site getHeight] / double($units)}]
-set site_width [expr {[$site getWidth] / double($units)}]
-set core_height [expr {ceil(sqrt($core_area / $::env(CORE_ASPECT)) / $row_height) * $row_height}]
-set core_width [expr {ceil($::env(CORE_ASPECT) * $core_height / $site_width) * $site_width}]
+set core_width $::env(CORE_WIDTH_UM)
+set core_height $::env(CORE_HEIGHT_UM)
 set margin $::env(CORE_MARGIN_UM)
 utl::report [format "cells %.0f um2, macros %.0f um2, core %.2f x %.2f um" \
   $cell_area $macro_area $core_width $core_height]

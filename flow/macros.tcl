@@ -135,7 +135,9 @@ utl::report [format "sort channel %.1f um, %.1f um of it data path" $sort_channe
 if {$gap < 2 * $halo} {
   error [format "the sort row lacks %.1f um between the staging and table blocks" [expr {2 * (2 * $halo - $gap)}]]
 }
-set staging_bottom [expr {$core_top - 2 * $height(staging)}]
+# The upper macro's lowest pin lies 60 nm above its edge, so stacked macros
+# are kept apart to give it an exit on M4 clear of the lower one.
+set staging_bottom [expr {$core_top - 2 * $height(staging) - $::env(MACRO_STACK_GAP_UM)}]
 if {$staging_bottom < $core_bottom + $::env(SOUTH_BAND_UM)} {
   error [format "the staging block reaches down to %.1f um, into the south band" $staging_bottom]
 }

@@ -36,6 +36,17 @@ foreach bterm [$block getBTerms] {
 }
 
 # Outline
+# The die and core are the specification's numbers, fixed at RTL freeze.
+set die_width [microns [$die dx]]
+set die_height [microns [$die dy]]
+if {abs($die_width - 319.68) > 0.001 || abs($die_height - 162.00) > 0.001} {
+  fail [format "the die is %.3f x %.3f um, not 319.68 x 162.00 um" $die_width $die_height]
+}
+foreach {name value} [list CORE_WIDTH_UM [microns [$core dx]] CORE_HEIGHT_UM [microns [$core dy]]] {
+  if {abs($value - $::env($name)) > 0.001} {
+    fail [format "the core's %s is %.3f um, the flow's setting %s" $name $value $::env($name)]
+  }
+}
 set core_width [microns [expr {[$core xMax] - [$core xMin]}]]
 set core_height [microns [expr {[$core yMax] - [$core yMin]}]]
 if {abs($core_width / $core_height - $::env(CORE_ASPECT)) > 0.01 * $::env(CORE_ASPECT)} {
@@ -90,6 +101,25 @@ foreach inst $macros {
     }
   }
 }
+# Stacked macros
+# A macro's lowest pins lie 60 nm above its edge, so a macro stacked under
+# another must leave MACRO_STACK_GAP_UM for their exits on M4.
+set stack_gap [expr {int(round($::env(MACRO_STACK_GAP_UM) * $units))}]
+foreach upper $macros {
+  set box [$upper getBBox]
+  foreach lower $macros {
+    set other [$lower getBBox]
+    if {$lower eq $upper || [$other xMin] >= [$box xMax] || [$other xMax] <= [$box xMin]} {
+      continue
+    }
+    set gap [expr {[$box yMin] - [$other yMax]}]
+    if {$gap >= 0 && $gap < $stack_gap} {
+      fail [format "%s stands %.3f um above %s, less than %.2f um" [$upper getName] [microns $gap] \
+        [$lower getName] $::env(MACRO_STACK_GAP_UM)]
+    }
+  }
+}
+
 set keep_outs {}
 foreach macro $macros {
   set box [$macro getBBox]
