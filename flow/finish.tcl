@@ -49,7 +49,6 @@ kit_setup
 set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1e-10
 set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1e-10
 read_constraints $::env(FLOW_SDC)
-move_scan_enable_case
 estimate_parasitics -placement
 set_pdnsim_net_voltage -net VDD -voltage 0.63
 set_pdnsim_net_voltage -net VSS -voltage 0

@@ -4,7 +4,6 @@ read_stage 2_scan
 kit_setup
 read_constraints $::env(FLOW_SDC)
 
-move_scan_enable_case
 check_constraints $::env(FLOW_SDC)
 
 set db [ord::get_db]

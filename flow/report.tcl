@@ -3,7 +3,6 @@ source flow/setup.tcl
 read_stage $::env(STAGE)
 kit_setup
 read_constraints flow/constraints/$::env(MODE).sdc
-move_scan_enable_case
 check_constraints flow/constraints/$::env(MODE).sdc
 estimate_parasitics -placement
 

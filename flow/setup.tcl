@@ -37,10 +37,28 @@ proc kit_setup {} {
 
 # Constraints are read through these procedures so that a name which matches
 # nothing, or an endpoint left unconstrained, stops the stage.
+# A case on scan_enable or test_mode is moved off the clock gates as soon as
+# the SDC sets it (open_clock_gates), because the SDC goes on to measure the
+# mean register arrival, which a stopped gate would leave out.
 proc read_constraints {sdc} {
+  rename ::set_case_analysis ::sdc_set_case_analysis
+  proc ::set_case_analysis {value objects} {
+    ::sdc_set_case_analysis $value $objects
+    foreach object $objects {
+      if {[get_full_name $object] in {scan_enable test_mode}} {
+        open_clock_gates
+        break
+      }
+    }
+  }
   utl::teeStringBegin
-  read_sdc $sdc
+  set failed [catch {read_sdc $sdc} message options]
   set messages [utl::teeStringEnd]
+  rename ::set_case_analysis {}
+  rename ::sdc_set_case_analysis ::set_case_analysis
+  if {$failed} {
+    return -options $options $message
+  }
   set missing [regexp -all -inline -line {^\[WARNING STA-[0-9]+\].*not found.*$} $messages]
   if {[llength $missing]} {
     utl::error FLW 1 "$sdc names objects that do not exist:\n[join $missing \n]"
@@ -56,35 +74,41 @@ proc check_constraints {sdc} {
   }
 }
 
-# OpenSTA passes no clock edge through an ICG whose ENA or SE is held at 1, and
-# a case on scan_enable holds every shift-group gate so. For the flow's own
-# timing the case moves from the port to the SE pins of the scan flops, which
-# keeps the mode's data paths and lets the clocks through.
-proc move_scan_enable_case {} {
-  set value [sta::pin_case_logic_value [sta::get_port_pin_error port [get_ports scan_enable]]]
-  unset_case_analysis [get_ports scan_enable]
-  if {$value ni {0 1}} {
-    return
+# Clock gates open for the flow's timing
+# OpenSTA passes no clock edge through an ICG whose ENA or SE is held at 1
+# (runs/scan_enable_case.rst), so the registers behind it go untimed in the
+# flow, while sign-off times them. A case on scan_enable holds the
+# shift-group gates' ENA at 1 in func and bist, and test_mode holds every
+# functional gate's SE at 1 in shift and capture. The flow's sessions drop
+# both cases at the port, as soon as the SDC sets them and before it measures
+# the mean register arrival. A case on a load pin did not hold the pin here,
+# so nothing is moved, and the flow times both ports' fan-out in both states.
+# func and bist give scan_enable no delay. Static there, it is given an
+# arrival 500 ps ahead of the mean register arrival for setup, so that its
+# fan-out never binds, and at the mean for hold.
+proc open_clock_gates {} {
+  foreach port {scan_enable test_mode} {
+    set value [sta::pin_case_logic_value [sta::get_port_pin_error port [get_ports $port]]]
+    if {$value ni {0 1} || ($port eq "test_mode" && $value == 0)} {
+      continue
+    }
+    unset_case_analysis [get_ports $port]
+    if {$port eq "scan_enable" && $value == 0} {
+      set mean [at_mean_arrival [get_name [lindex [all_clocks] 0]]]
+      set_input_delay {*}$mean -max -500 [get_ports scan_enable]
+      set_input_delay {*}$mean -min 0 [get_ports scan_enable]
+    }
   }
-  set flops [get_cells -filter "ref_name =~ SDF*" *]
-  set_case_analysis $value [get_pins -of_objects $flops -filter "lib_pin_name == SE"]
 }
 
-# Scan enable left free for the flow's repairs
-# With scan_enable or the SE pins held, the shift paths have no hold check,
-# and a held port would also pass no clock through the group gates. Left
-# free, the flow repairs hold on the chains too. Setup of the chain links is
-# no 1 GHz path: shift runs on test_clk at 2.5 ns and sign-off judges it in
-# the shift mode, so the flow's func view gives the links no setup check.
-# The port's own fan-out keeps its setup check, because sign-off times it
-# against the port's 0.5 ns budget in func and bist.
-proc free_scan_enable {} {
-  unset_case_analysis [get_ports scan_enable]
-  set flops [get_cells -filter "ref_name =~ SDF*" *]
-  if {[llength $flops]} {
-    unset_case_analysis [get_pins -of_objects $flops -filter "lib_pin_name == SE"]
-    set_false_path -setup -to [get_pins -of_objects $flops -filter "lib_pin_name == SI"]
-  }
+# Routing layers
+# Signals stay on M2 to M7, since M8 and M9 carry only power. Clock nets are
+# kept on M4 to M7, close to the M5 that the tree was estimated on, which
+# leaves room for the double-spaced root nets of the tree.
+proc routing_layers {} {
+  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock M4-M7
+  set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.25
+  set_global_routing_layer_adjustment M2 0.4
 }
 
 # Every macro placed, fixed, R0 or MY, on the manufacturing grid, inside the

@@ -44,7 +44,6 @@ foreach inst [$block getInsts] {
 # the case has moved to the scan flops.
 set clock_tree_built 0
 read_constraints flow/constraints/$check_mode.sdc
-move_scan_enable_case
 if {$tree} {
   set_propagated_clock [all_clocks]
 }

@@ -50,13 +50,6 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "DLLx1 lockup latches at every change of clock tree inside a scan chain"
 
-# scan_enable is a scan port like scan_in and scan_out. The func and bist
-# constraints leave it free, so it carries the same 0.5 ns budget on core_clk.
-[[timing.port]]
-name = ["scan_enable"]
-modes = ["func", "bist"]
-input_ns = [0.0, 0.5]
-
 # Crossings between core_clk and ring_clk
 [[crossing]]
 scheme = "synchroniser"

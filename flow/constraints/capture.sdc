@@ -2,7 +2,10 @@
 
 source flow/constraints/test_clocks.sdc
 
-source flow/constraints/scan_select.sdc
+# scan_enable is left free. It falls after the last shift edge and must reach
+# every SE pin and shift-group gate before the capture edge, so its whole
+# distribution is timed here against test_clk, inside the tester's budget.
+# The shift paths into SI stay in as well, at the same 2.5 ns.
 
 source flow/constraints/environment.sdc
 source /opt/signoff/sdc.tcl

@@ -11,10 +11,12 @@ set_clock_uncertainty -hold 10 [get_clocks ring_clk]
 # Both clock muxes pass the functional clocks.
 set_case_analysis 0 [get_ports test_mode]
 
-source flow/constraints/scan_select.sdc
-
 source flow/constraints/environment.sdc
 source /opt/signoff/sdc.tcl
+
+# scan_enable is a static test pin here, like test_mode. Held low, every scan
+# flop selects D and the shift-group gates stand open.
+set_case_analysis 0 [get_ports scan_enable]
 
 set core [at_mean_arrival core_clk]
 source flow/constraints/core_ports.sdc
@@ -24,8 +26,8 @@ set ring_budget 4000
 source flow/constraints/ring_ports.sdc
 
 # Test ports have no function here, but they are timed so that no port is left open.
-set_input_delay {*}$core -max 500 [get_ports {scan_in* scan_enable test_mode}]
-set_input_delay {*}$core -min 0 [get_ports {scan_in* scan_enable test_mode}]
+set_input_delay {*}$core -max 500 [get_ports {scan_in* test_mode}]
+set_input_delay {*}$core -min 0 [get_ports {scan_in* test_mode}]
 set_output_delay {*}$core -max 500 [get_ports scan_out*]
 set_output_delay {*}$core -min 0 [get_ports scan_out*]
 
