@@ -7,20 +7,14 @@ foreach corner {slow fast} {
   }
 }
 
-# Layers
-# Signals stay on M2 to M7, since M8 and M9 carry only power. Clock nets are
-# kept on M4 to M7, close to the M5 that the tree was estimated on, which
-# leaves room for the double-spaced root nets of the tree.
+# Layers and constraints
 proc routing_setup {} {
   kit_setup
   unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
-  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock M4-M7
-  set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.25
-  set_global_routing_layer_adjustment M2 0.4
+  routing_layers
 
   set ::clock_tree_built 1
   read_constraints $::env(FLOW_SDC)
-  free_scan_enable
   check_constraints $::env(FLOW_SDC)
 }
 
@@ -67,7 +61,7 @@ if {$::env(ROUTE_STEP) eq "global"} {
   report_clock_skew -setup
   report_design_area
   write_guides $flow_dir/5_1_route.guide
-  write_stage 5_1_grt
+  write_stage 5_1_1_grt
 } else {
   read_stage 5_1_grt
   routing_setup

@@ -16,22 +16,26 @@ foreach inst [$block getInsts] {
 set core [$block getCoreArea]
 puts [format "UTILIZATION %.2f" [expr {100 * $used / ([$core dx] * double([$core dy]))}]]
 
-# Clock arrival at every flip-flop, midway between early and late. Clock
+# Clock arrival at every flip-flop, midway between early and late, of its
+# active edge only. A pin's own arrival_max_rise also holds the rise that a
+# gate passes on after a falling test_clk edge once its enable is free,
+# which read 1,793 ps against 579 ps at one sort-engine flop in shift. Clock
 # gates and lockup latches are no sinks of the tree.
 if {!$clock_tree_built} {
   puts "NO TREE"
   exit 0
 }
+set latencies [::clock_arrival::latencies [::clock_arrival::macros]]
 foreach clock [all_clocks] {
   set name [get_name $clock]
   set times {}
-  foreach pin [all_registers -clock $clock -clock_pins] {
-    if {![regexp {^(SDF|DFF)} [get_property [get_cells -of_objects $pin] ref_name]]} {
-      continue
+  if {[dict exists $latencies $name]} {
+    dict for {pin corners} [dict get $latencies $name] {
+      if {![regexp {^(SDF|DFF)} [get_property [$pin instance] ref_name]]} {
+        continue
+      }
+      lappend times [sta::time_sta_ui [lindex [dict values $corners] 0]]
     }
-    set early [get_property $pin arrival_min_rise]
-    set late [get_property $pin arrival_max_rise]
-    lappend times [expr {($early + $late) / 2}]
   }
   if {![llength $times]} {
     puts "CLOCK $name registers=0"
