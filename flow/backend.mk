@@ -30,18 +30,40 @@ views: $(VIEW_DIR)/shofar_smd.lef $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/s
   $(foreach mode,$(MODES),$(VIEW_DIR)/shofar_smd_$(mode).sdc)
 
 # Clock tree
-CTS_STAMP := $(call stamp,cts,flow/setup.tcl flow/clock.tcl $(CONSTRAINTS),\
+CTS_STAMP := $(call stamp,cts,flow/setup.tcl flow/clock.tcl flow/clock_tree.tcl flow/clock_balance.tcl flow/scan_enable_tree.tcl flow/mode_repair.tcl $(CONSTRAINTS),\
   $(CTS_INPUT) $(FLOW_SDC) $(FLOW_DONT_USE) $(FAST_LIBS))
 
-$(FLOW_DIR)/4_cts.odb: $(FLOW_DIR)/$(CTS_INPUT).odb $(CTS_STAMP)
+# The tree and the func repair, then a repair pass for each test mode at
+# each corner, and func once more at both for what those did to it
+MODE_PASSES := shift:fast shift:slow capture:fast capture:slow func:slow+fast
+
+$(FLOW_DIR)/4_1_cts.odb: $(FLOW_DIR)/$(CTS_INPUT).odb $(CTS_STAMP)
 	$(TWO_CORNERS) $(OPENROAD) flow/clock.tcl $(call log,4_cts)
 
+$(FLOW_DIR)/4_cts.odb: $(FLOW_DIR)/4_1_cts.odb
+	rm -f $(FLOW_DIR)/reports/4_cts_modes.txt
+	cp $< $@
+	for pass in $(MODE_PASSES); do \
+	  IFS=: read -r mode corners <<< "$$pass"; \
+	  STAGE=4_cts MODE=$$mode CORNERS="$${corners/+/ }" $(TWO_CORNERS) $(OPENROAD) flow/mode_repair.tcl \
+	    $(call log,4_cts_$${mode}_$${corners/+/_}) || exit 1; \
+	done
+
 # Routing
-ROUTE_STAMP := $(call stamp,route,flow/setup.tcl flow/route.tcl $(CONSTRAINTS),\
+ROUTE_STAMP := $(call stamp,route,flow/setup.tcl flow/route.tcl flow/mode_repair.tcl $(CONSTRAINTS),\
   $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(FLOW_SDC) $(FLOW_DONT_USE))
 
-$(FLOW_DIR)/5_1_grt.odb: $(FLOW_DIR)/4_cts.odb $(ROUTE_STAMP)
+$(FLOW_DIR)/5_1_1_grt.odb: $(FLOW_DIR)/4_cts.odb $(ROUTE_STAMP)
 	ROUTE_STEP=global $(TWO_CORNERS) $(OPENROAD) flow/route.tcl $(call log,5_1_grt)
+
+$(FLOW_DIR)/5_1_grt.odb: $(FLOW_DIR)/5_1_1_grt.odb
+	rm -f $(FLOW_DIR)/reports/5_1_grt_modes.txt
+	cp $< $@
+	for pass in shift:fast shift:slow capture:fast capture:slow; do \
+	  IFS=: read -r mode corner <<< "$$pass"; \
+	  READ_ONLY=1 STAGE=5_1_grt MODE=$$mode CORNERS=$$corner $(TWO_CORNERS) $(OPENROAD) flow/mode_repair.tcl \
+	    $(call log,5_1_grt_$${mode}_$$corner) || exit 1; \
+	done
 
 $(FLOW_DIR)/5_route.odb: $(FLOW_DIR)/5_1_grt.odb
 	ROUTE_STEP=detailed $(TWO_CORNERS) $(OPENROAD) flow/route.tcl $(call log,5_route)
@@ -70,31 +92,81 @@ $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.def $(FLOW_DIR)/6_final.v $(FLOW_DIR
 
 # Hand-off views, one session each, from the final database
 VIEW_STAMP := $(call stamp,views,flow/setup.tcl flow/views.tcl $(CONSTRAINTS))
+VIEW_LIST := shofar_smd.gds:GDS:- shofar_smd.lef:LEF:- shofar_smd.v:netlist:- \
+  $(foreach corner,$(VIEW_CORNERS),shofar_smd_$(corner).lib:Liberty:$(corner) shofar_smd_$(corner).spef:SPEF:$(corner)) \
+  $(foreach mode,$(MODES),shofar_smd_$(mode).sdc:SDC:$(mode))
+VIEW_FILES := $(foreach entry,$(VIEW_LIST),$(VIEW_DIR)/$(firstword $(subst :, ,$(entry))))
+
+# The run that made the database, as the manifest names it
+VIEW_RUN ?= $(FLOW_DIR)
+
+views: $(VIEW_FILES) $(VIEW_DIR)/manifest.txt
 
 $(VIEW_DIR):
 	mkdir -p $@
 
-$(VIEW_DIR)/shofar_smd.lef $(VIEW_DIR)/shofar_smd.v &: $(FLOW_DIR)/6_final.odb $(VIEW_STAMP) | $(VIEW_DIR)
+$(VIEW_DIR)/shofar_smd.gds: $(FLOW_DIR)/6_final.gds | $(VIEW_DIR)
+	cp $< $@
+
+$(VIEW_DIR)/shofar_smd.lef $(VIEW_DIR)/shofar_smd.v &: $(FLOW_DIR)/6_final.odb $(VIEW_STAMP) | $(VIEW_DIR) $(FLOW_DIR)/logs
 	VIEW=abstract $(OPENROAD) flow/views.tcl $(call log,views_abstract)
 
-$(VIEW_DIR)/shofar_smd_slow.lib $(VIEW_DIR)/shofar_smd_slow.spef &: $(FLOW_DIR)/6_final.odb $(VIEW_STAMP) | $(VIEW_DIR)
+$(VIEW_DIR)/shofar_smd_slow.lib $(VIEW_DIR)/shofar_smd_slow.spef &: $(FLOW_DIR)/6_final.odb $(VIEW_STAMP) | $(VIEW_DIR) $(FLOW_DIR)/logs
 	VIEW=slow $(OPENROAD) flow/views.tcl $(call log,views_slow)
 
-$(VIEW_DIR)/shofar_smd_typical.lib $(VIEW_DIR)/shofar_smd_typical.spef &: $(FLOW_DIR)/6_final.odb $(VIEW_STAMP) | $(VIEW_DIR)
+$(VIEW_DIR)/shofar_smd_typical.lib $(VIEW_DIR)/shofar_smd_typical.spef &: $(FLOW_DIR)/6_final.odb $(VIEW_STAMP) | $(VIEW_DIR) $(FLOW_DIR)/logs
 	VIEW=typical SLOW_LIBS="$(TYPICAL_LIBS)" $(OPENROAD) flow/views.tcl $(call log,views_typical)
 
-$(VIEW_DIR)/shofar_smd_fast.lib $(VIEW_DIR)/shofar_smd_fast.spef &: $(FLOW_DIR)/6_final.odb $(VIEW_STAMP) | $(VIEW_DIR)
+$(VIEW_DIR)/shofar_smd_fast.lib $(VIEW_DIR)/shofar_smd_fast.spef &: $(FLOW_DIR)/6_final.odb $(VIEW_STAMP) | $(VIEW_DIR) $(FLOW_DIR)/logs
 	VIEW=fast SLOW_LIBS="$(FAST_LIBS)" $(OPENROAD) flow/views.tcl $(call log,views_fast)
 
 $(VIEW_DIR)/shofar_smd_%.sdc: $(VIEW_DIR)/shofar_smd_slow.spef $(VIEW_STAMP)
 	VIEW=sdc MODE=$* $(OPENROAD) flow/views.tcl $(call log,views_sdc_$*)
 
+# Manifest
+$(VIEW_DIR)/manifest.txt: $(VIEW_FILES)
+	{ \
+	  echo "shofar_smd hand-off views"; \
+	  echo "written by  make views at $$(git rev-parse --short HEAD)$$(git diff --quiet HEAD || echo ', with uncommitted changes')"; \
+	  echo "run         $(VIEW_RUN)"; \
+	  echo "database    $(abspath $(FLOW_DIR))/6_final.odb, sha256 $$(sha256sum < $(FLOW_DIR)/6_final.odb | cut -c1-16)"; \
+	  echo; \
+	  printf '%-24s  %-8s  %-14s  %s\n' file view "corner or mode" "sha256, first 16"; \
+	  for entry in $(VIEW_LIST); do \
+	    IFS=: read -r file view use <<< "$$entry"; \
+	    printf '%-24s  %-8s  %-14s  %s\n' $$file $$view $$use "$$(sha256sum < $(VIEW_DIR)/$$file | cut -c1-16)"; \
+	  done; \
+	  echo; \
+	  echo "The corners slow, typical and fast are the kit's SS, TT and FF libraries."; \
+	  echo "Each Liberty is the func mode's timing model, written in a session with its"; \
+	  echo "own corner loaded alone, from func.sdc with set_driving_cell left out."; \
+	  echo "The kit has one set of extraction rules, so the three SPEF files are the same"; \
+	  echo "extraction, written once for each corner, and differ only in their date line."; \
+	  echo "The SDC files are the modes as read on the routed block, in ps and fF."; \
+	  echo "The SRAMs are the kit's fakeram abstracts, with a typical view and no layout."; \
+	  echo "SRAM timing in these views is therefore an estimate, and the GDS refers to"; \
+	  echo "the twelve macros without defining them."; \
+	} > $@.tmp
+	mv $@.tmp $@
+
+# View check, run by hand and kept out of 'checks'
+.PHONY: check-views
+check-views: | $(FLOW_DIR)/logs
+	scripts/check_views.py $(VIEW_DIR) --def $(FLOW_DIR)/6_final.def --corners $(VIEW_CORNERS) \
+	  --modes $(MODES) $(call log,check_views)
+
 # Sign-off of both power loads, then the project's own checks. Every step
-# runs, and the target fails if any of them failed.
+# runs, and the target fails if any of them failed. The sub-make has a line
+# of its own, because make runs a line that calls $(MAKE) even under -n.
+SIGNOFF_STATUS := build/signoff/status
+
 signoff: $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.gds $(FLOW_DIR)/1_synth.v views
-	status=0; \
+	rm -rf $(SIGNOFF_STATUS)
+	mkdir -p $(SIGNOFF_STATUS)
 	for load in func shift; do \
-	  signoff run signoff/shofar_smd.toml -D load=$$load --record --out build/signoff/shofar_smd-$$load -j $(THREADS) || status=1; \
-	done; \
-	$(MAKE) -k checks || status=1; \
-	exit $$status
+	  status=0; \
+	  signoff run signoff/shofar_smd.toml -D load=$$load --record --out build/signoff/shofar_smd-$$load -j $(THREADS) || status=$$?; \
+	  echo $$status > $(SIGNOFF_STATUS)/$$load; \
+	done
+	mkdir -p $(SIGNOFF_STATUS); status=0; $(MAKE) -k checks || status=$$?; echo $$status > $(SIGNOFF_STATUS)/checks
+	for step in func shift checks; do test "$$(cat $(SIGNOFF_STATUS)/$$step)" = 0 || exit 1; done

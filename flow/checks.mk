@@ -11,9 +11,9 @@ CHECK_THREADS ?= 3
 CHECK_OPENROAD = openroad -exit -no_init -no_splash -threads $(CHECK_THREADS)
 check_log = 2>&1 | tee $(CHECK_DIR)/logs/$(1).log
 
-.PHONY: checks check-scan check-bist check-reset-x check-slvt check-merge check-clocks
+.PHONY: checks check-scan check-capture-x check-bist check-reset-x check-slvt check-merge check-clocks
 
-checks: check-reset-x check-slvt check-merge check-clocks check-bist check-scan
+checks: check-reset-x check-slvt check-merge check-clocks check-bist check-scan check-capture-x
 
 $(CHECK_DIR)/logs:
 	mkdir -p $@
@@ -21,6 +21,10 @@ $(CHECK_DIR)/logs:
 # Scan shift through all 16 chains, from an unknown state
 check-scan: | $(CHECK_DIR)/logs
 	scripts/scan_shift.py $(CHECK_NETLIST) $(CHECK_CHAINS) --work $(CHECK_DIR)/scan $(call check_log,scan)
+
+# Scan load, one capture and an unload, with no captured bit unknown
+check-capture-x: | $(CHECK_DIR)/logs
+	scripts/capture_x_check.py $(CHECK_NETLIST) $(CHECK_CHAINS) --work $(CHECK_DIR)/capture_x $(call check_log,capture_x)
 
 # Memory BIST through the ring, clean and with one stuck SRAM bit
 check-bist: | $(CHECK_DIR)/logs

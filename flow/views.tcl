@@ -37,17 +37,17 @@ if {$view eq "abstract"} {
   read_spef $view_dir/${top}_$view.spef
 
   # Timing model
-  # write_timing_model counts an input's driving cell into every arc, which
-  # makes hold into the block look about 25 ps better at the top than it is.
-  # The functional SDC is therefore read with set_driving_cell switched off.
-  # Every loaded corner would also share one clock-to-output, so each corner
-  # is written in a session of its own.
+  # write_timing_model counts every input's driving cell into the arcs, the
+  # clock ports' too. Kept, it made each clock-to-output 10 to 19 ps longer at
+  # SS, which would hide that much hold at the top's receiving registers, so
+  # the functional SDC is read with set_driving_cell switched off. Every
+  # loaded corner would also share one clock-to-output, so each corner is
+  # written in a session of its own.
   rename set_driving_cell sdc_set_driving_cell
   proc set_driving_cell {args} {}
   set ::clock_tree_built 1
   read_constraints flow/constraints/func.sdc
   rename set_driving_cell {}
   rename sdc_set_driving_cell set_driving_cell
-  move_scan_enable_case
   write_timing_model -library_name ${top}_$view -cell_name $top $view_dir/${top}_$view.lib
 }
