@@ -2,3 +2,7 @@
 [power]
 mode = "shift"
 workload = "test=shift_load"
+
+# No macro_mw here. In test modes the wrappers hold every SRAM enable low, so
+# the access estimates don't apply. The macros still see their clock, and
+# Liberty counts that and their leakage.
