@@ -179,3 +179,72 @@ afterwards. Bench runs are named by their plusarg (``+test=NAME``).
      - Bit 0 of the record index is the read's number within its pair, and
        only read 0 is looked up.
      - ``+test=duplicates``
+
+Findings of the first whole sign-off
+------------------------------------
+
+The first whole sign-off pass (run record *Full pass b5bbbee*) was read
+against the same requirements, class by class. Each finding is traced to its
+cause, and its fix goes into the flow or the sign-off configuration, not the
+frozen RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 9 30 18
+
+   * - id
+     - finding
+     - severity
+     - fix
+     - covered by
+   * - F1
+     - Setup -634 ps at SS in func and bist, from ``scan_enable`` into the
+       shift-group gate enables. The port is static there, but the func
+       constraints left it free and the configuration gave it a 0.5 ns
+       budget.
+     - serious
+     - func and bist hold ``scan_enable`` low by case analysis, the budget is
+       gone, and capture times the whole distribution against ``test_clk``.
+       ``scan_enable`` has a buffer tree of its own, one per shift group.
+     - Run record *scan_enable held low in func and bist*, with the path
+       report through a group gate, then sign-off timing in every mode
+   * - F2
+     - The flow repaired against func alone, so the -140 ps of hold in shift
+       and capture at the ring crossings was never seen.
+     - serious
+     - A repair pass for each test mode at each corner after the tree, func
+       read and repaired again last, test modes read after global route.
+     - ``flow/mode_repair.tcl``, its figures in ``reports/4_cts_modes.txt``
+   * - F3
+     - ``core_clk`` skew 283 ps, 137 ps under one gate, mixed Vt in the tree,
+       12 clock pins over 60 ps of slew at TT.
+     - serious
+     - One LVT buffer on the whole tree, gates LVT, every branch balanced at
+       both corners after the tree (``flow/clock_balance.tcl``).
+     - The project's clock figures and sign-off's clocks check
+   * - F4
+     - 218 pins over the slew limit, 79 FF hold misses, because the ECO's
+       repair did not run.
+     - serious
+     - Repair after global route, and again in the ECO on extracted
+       parasitics. The ECO's detailed route must touch only the changed
+       nets. On this OpenROAD it still restarts over the whole block, so the
+       stage stops itself rather than run for hours, and this finding is open.
+     - Run record *ECO stage*, then sign-off's electrical and slack checks
+   * - F5
+     - Two M4 spacing markers where a staging macro's lowest pin sits 60 nm
+       above the macro stacked under it.
+     - moderate
+     - A 2 um gap between stacked macros, held by the floorplan check.
+     - Floorplan check in CI, sign-off routing
+   * - F6
+     - The functional IR load rested on the fakeram Liberty's 26.9 mW, not
+       the specification's 68 mW.
+     - moderate
+     - ``macro_mw`` in the functional load.
+     - Sign-off IR for the ``func`` load
+   * - F7
+     - Nothing showed that a capture sees no unknown value from the SRAMs.
+     - moderate
+     - A four-state capture simulation on the final netlist.
+     - ``make check-capture-x``

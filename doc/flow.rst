@@ -35,16 +35,36 @@ load SS only. The clock, routing and ECO stages load SS as ``slow`` and FF as
 typical corner only, so the same Liberty serves both corners and the SDC
 doubles their derate. Any figure that depends on them is an estimate.
 
-The flow times the functional SDC (``flow/constraints/func.sdc``), which
-leaves ``scan_enable`` free, so the four group gates pass the clock to the
-timer. The shift paths, which are only a flop's output wire to the next
-flop's scan input, then get their hold repaired with everything else. The
-chain links get no setup check in the flow, since shift runs at 2.5 ns and
-sign-off judges them in the shift mode. The port's own fan-out to the SE
-pins and the group gates keeps its setup check, because sign-off times it
-against the port's 0.5 ns budget in func, bist and capture. An earlier flow
-excepted it too, and the first whole sign-off pass then missed setup by
-634 ps at SS on it.
+The stages repair against the functional SDC (``flow/constraints/func.sdc``).
+Sign-off reads four modes, so after the tree every test mode gets a repair
+pass of its own (``flow/mode_repair.tcl``), because OpenSTA holds one mode a
+session, and func is read and repaired once more last for what those passes
+did to it. The test modes are repaired one corner a session. Their ring clock
+is a generated clock on the ring mux, and with both corners loaded its
+latency mixes them: a fast launch against a slow capture read -267 ps of hold
+at the ring crossings that neither corner has, against -50 ps at SS and
+-36 ps at FF read one corner at a time. After global route the test modes are
+only read, on the route's parasitics, and the ECO repairs them on extracted
+ones. A repair there would need the route again, and
+``global_route -end_incremental`` in a session of its own stopped on
+congestion (GRT-0116) that the stage's own route did not have.
+
+OpenROAD's timer passes no clock edge through an ICG whose enable or test
+enable is held at 1 (runs, ``scan_enable`` held low). In func and bist the
+SDC holds ``scan_enable`` low, which holds the shift-group gates' ``ENA``
+high, and in shift and capture ``test_mode`` holds every functional gate's
+``SE`` high. Every flow session therefore calls ``open_clock_gates`` after
+reading a mode. It moves the ``scan_enable`` case to the SE pins of the scan
+flops, moves a ``test_mode`` case of 1 to its loads other than the gates, and
+stops the stage if any gate pin is still held high. Sign-off reads the SDC as
+written.
+
+``scan_enable`` has a buffer tree of its own (``flow/scan_enable_tree.tcl``),
+built before the clock tree and kept from repair: one tree a shift group and
+one for the other loads, cut by recursive bisection into leaves of at most 24
+SE pins on a ``BUFx4`` and upper levels of at most 8 on a ``BUFx8``. It needs
+no speed. It switches only in capture, where it is timed against ``test_clk``
+inside the tester's 1.0 ns, with over 800 ps to spare.
 
 Clock tree
 ----------
@@ -128,25 +148,24 @@ routing step and there is nothing to repair.
 ECO
 ---
 
-``eco.tcl`` takes the routed database and extracts it with the kit's rules.
-If setup and hold are met at both corners, the database passes through
-unchanged. Otherwise ``repair_timing`` mends the misses with a 5 ps hold
-margin, and any endpoint that it leaves with a hold miss (RSZ-0064) gets an
-``HB1xp67`` delay cell in front of the register pin, where setup has 60 ps to
-spare. The unchanged cells are then locked, so that the legalizer moves only
-new and resized ones. The wires of every net on a new, moved or resized cell
-are destroyed, so that the incremental global route and the detailed router
-route them again. A detailed route of a routed block can stop on DRT-1231 (a
-pin with no access point) on nets that were not touched, and the stage then
-routes every signal net again along the kept guides. It writes
-``reports/5_eco.txt`` with the extracted slack before and after.
+``eco.tcl`` takes the routed database and extracts it with the kit's rules,
+in two sessions. The repair session keeps the tree's buffers from repair,
+reads the extraction per corner, runs ``repair_design`` and then
+``repair_timing`` with 5 ps margins on setup and hold, and gives any endpoint
+that ``repair_timing`` leaves with a hold miss (RSZ-0064) a delay cell in
+front of its pin. The unchanged cells are locked, so that the legalizer moves
+only new and resized ones, and the wires of every net on a changed cell are
+destroyed and listed in ``reports/5_eco_nets.txt``. The routing session then
+routes those nets. It is watched, and the stage fails when the router works
+on far more than the changed nets (FLW-0023, FLW-0024) or when unchanged nets
+have lost their wires before it starts (FLW-0020). ``reports/5_eco.txt``
+gives slack at both corners before and after, cells and nets changed, and
+each step's time and memory.
 
-On the first full pass of the frozen RTL the ECO's detailed route did not
-stay incremental. It started over the whole block (1.39 million markers in
-its first pass, 45 GB), which would have taken as long as the first route,
-so it was stopped. ``make signoff FINISH_INPUT=5_route`` finishes the routed
-database as it stands for such a pass, and the ECO's misses then stay in
-the sign-off figures.
+On this OpenROAD the detailed route of a routed block restarts over the
+whole block even for six changed nets, so the stage stops (runs, ECO stage).
+``make signoff FINISH_INPUT=5_route`` finishes the routed database as it
+stands until then, and the ECO's misses stay in the sign-off figures.
 
 Finishing
 ---------
@@ -178,20 +197,25 @@ Hand-off views
 =============================  ==========================================================
 file                           contents
 =============================  ==========================================================
+``shofar_smd.gds``             layout, a copy of ``6_final.gds``
 ``shofar_smd.lef``             abstract, occupied layers blocked whole
 ``shofar_smd.v``               final netlist without fillers and taps
 ``shofar_smd_CORNER.lib``      timing model at ``slow``, ``typical`` and ``fast``
 ``shofar_smd_CORNER.spef``     extracted parasitics, one file a corner
 ``shofar_smd_MODE.sdc``        constraints of ``func``, ``bist``, ``shift`` and ``capture``
+``manifest.txt``               every file with its corner or mode, hash, commit and run
 =============================  ==========================================================
 
 Each timing model is written in a session with only its own corner loaded,
 because a model written with several corners loaded takes the slow corner's
 clock-to-output and hides hold misses at the top. It is written from the
 functional SDC with ``set_driving_cell`` switched off, because
-``write_timing_model`` would count the input's driving cell into every arc
-and make hold into the block look better at the top than it is. The kit has
-one set of extraction rules, so the three SPEF files differ only in name.
+``write_timing_model`` would count the input's driving cell into every arc,
+which made each clock-to-output 10 to 19 ps longer at SS and would hide that
+much hold at the top. The kit has one set of extraction rules, so the three
+SPEF files are one extraction and differ only in their date line.
+``make check-views`` (``scripts/check_views.py``) checks the set, as
+described in *Shofar-SMD integration notes*.
 
 Sign-off
 --------

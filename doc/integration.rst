@@ -13,9 +13,10 @@ Placement and strapping
 -----------------------
 
 Both copies are placed unmirrored (R0), with the block origin on the bump
-grid as described under Power. A mirrored copy would find its bumps 11 to
-18 um off the pads that its grid expects, because the die (318.1 x 161.2 um)
-is not a multiple of the 50 um pitch in either direction.
+grid as described under Power. A mirrored copy would find its bumps off the
+pads that its grid expects, by 12.0 um in y (MX) or 19.7 um in x (MY),
+because the die (319.68 x 162.00 um) is not a multiple of the 50 um pitch in
+either direction.
 
 ``ring_node_id[3:0]`` is strapped at the top. The two copies need different
 values, and neither may equal the address of any other node on the ring.
@@ -150,19 +151,190 @@ can't route signals over the block and must take them round it.
 Hand-off views
 --------------
 
-The Makefile builds these from the routed database:
+The block is handed over as one folder, ``views/`` in the flow's build
+folder, which ``make views`` writes from the final database
+(``6_final.odb``) and its GDS. The abstract and netlist, each corner and each
+mode get an OpenROAD session of their own.
 
-=============  ==================================================
-view           contents
-=============  ==================================================
-GDS            full layout
-LEF            abstract with pins and obstructions
-Liberty        timing view at SS, TT and FF
-netlist        final Verilog netlist
-SPEF           extracted parasitics
-SDC            constraints for func, bist, shift and capture
-=============  ==================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 26 20 54
 
-The SRAMs use the kit's fakeram views, which have a typical corner only and
-a 218 ps clock to output. Figures that rest on them, SRAM timing, power and
-IR drop included, are estimates, and the views above carry them as such.
+   * - file
+     - view
+     - how it is made
+   * - ``shofar_smd.gds``
+     - layout
+     - a copy of ``6_final.gds``
+   * - ``shofar_smd.lef``
+     - abstract
+     - ``write_abstract_lef -bloat_occupied_layers``
+   * - ``shofar_smd.v``
+     - gate netlist
+     - ``write_verilog`` without fill, tap and end cells, the same file as
+       ``6_final.v``
+   * - ``shofar_smd_CORNER.lib``
+     - timing model of func, at ``slow``, ``typical`` and ``fast``
+     - ``write_timing_model``, one session for each corner, on that session's
+       own extraction
+   * - ``shofar_smd_CORNER.spef``
+     - parasitics, one file a corner
+     - ``extract_parasitics`` with the kit's ``rcx_patterns.rules``
+   * - ``shofar_smd_MODE.sdc``
+     - constraints of ``func``, ``bist``, ``shift`` and ``capture``
+     - ``write_sdc`` after the mode's SDC has been read on the routed block
+       with the slow SPEF
+   * - ``manifest.txt``
+     - list of the views
+     - ``make views``
+
+The manifest gives every file with its corner or mode and the first 16 digits
+of its SHA-256. It also names the commit that wrote the views, the run that
+made the database, and the database's own hash. The run defaults to the
+build folder's path and is named on the command line for a delivery, for
+example ``make views VIEW_RUN="first whole pass, RTL 4942da7, flow 49a1623"``.
+
+The abstract is the whole die, 319.68 x 162.00 um. Signal pins are on M4 at
+the east and west edges and on M5 at the north and south edges, VDD and VSS
+are the M9 straps, and M1 to M9 are blocked over the whole block.
+
+Timing models
+~~~~~~~~~~~~~
+
+The corners are the kit's SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF
+(0.77 V, 0 C) libraries. The make rules give the typical and fast sessions
+the TT or FF libraries in place of the SS ones, so that every session has a
+single corner loaded. With several corners loaded, ``write_timing_model`` has
+been seen to give every model the slow corner's clock-to-output, and the fast
+model would then hide hold misses at the top.
+
+The model session reads ``func.sdc`` with ``set_driving_cell`` replaced by
+an empty procedure, because ``write_timing_model`` counts the driving cell of
+every input, the clock ports included, into the arcs. A slow model written on
+the same database with the ``BUFx4`` drivers kept had every clock-to-output
+9.6 to 19.0 ps longer, which would make hold at the top's receiving
+registers look that much better than it is. The arcs also carry no OCV
+derate. On a four-cell netlist the model came out the same with and without
+the 5% derates, so the top derates the block's arcs as it derates its own
+cells.
+
+Each model times the func mode. bist reads the same constraints, and shift
+and capture have no model, so the top times the test modes flat, from the
+netlist, the SPEF and the SDC. The models list VDD and VSS as plain input
+pins without arcs, since ``write_timing_model`` writes no ``pg_pin`` groups,
+and the cell's ``area`` attribute has no closing semicolon. OpenROAD reads
+the LEF and the three models back without a warning.
+
+The arcs are referred to the block's clock pins, so they include the tree
+inside the block. For example (first index of each table, rising data):
+
+================================================  =======  =======  =======
+arc (ps)                                          slow     typical  fast
+================================================  =======  =======  =======
+``core_clk`` tree, shortest and longest           371-627  274-468  219-379
+``core_clk`` to ``sorted_out_tvalid``             860.8    631.5    500.7
+``record_in_tdata[0]`` setup to ``core_clk``      -194.3   -166.1   -146.1
+``record_in_tdata[0]`` hold to ``core_clk``       311.5    247.9    209.5
+``ring_clk`` to ``ring_out_valid``                298.6    208.8    157.9
+================================================  =======  =======  =======
+
+At slow, data on ``record_in_tdata[0]`` is still caught by a ``core_clk``
+edge if it arrives up to 194 ps after that edge reaches the pin, and it must
+stay stable until 311.5 ps after the edge, because the capturing register
+sees the edge only after the tree.
+
+Parasitics and constraints
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The kit has one set of extraction rules, so the three SPEF files are one
+extraction, written once in each corner's session, and differ only in their
+``*DATE`` line. The slow and fast views differ through the cells alone.
+
+The SDC files hold each mode as OpenROAD read it on the routed block,
+written back out flat, so they need neither the project's constraint files
+nor the sign-off procedures that those source. Times are in ps and loads in
+fF. Every port delay names a register clock pin as its ``-reference_pin``,
+the one nearest the mean clock arrival at SS (for ``core_clk`` in func,
+``u_duplicate_mark.table_way[1].u_table.read_data[50]_reg/CLK``), and func,
+bist and capture hold the SE pins of the 19,315 scan flops at 0. Because they
+name internal pins, the SDC files serve flat timing with the netlist and
+SPEF, not timing against the models. ``shofar_smd_bist.sdc`` is the same
+file as ``shofar_smd_func.sdc``, since the BIST mode reads the functional
+constraints unchanged. The SDC views keep ``set_driving_cell``.
+
+SRAMs
+~~~~~
+
+The twelve SRAMs are the kit's fakeram views. They have a typical corner
+only, a 218 ps clock-to-output and no layout. Every SRAM timing figure in
+the views is therefore an estimate, and the slow and fast models and the
+flat timing time the SRAMs with their typical view (the SDC gives them a
+10% derate for that). The GDS refers to ``fakeram7_64x256``,
+``fakeram_256x128`` and ``fakeregfile_128x64`` without defining them, so the
+top must merge layouts of these macros before DRC and LVS of the die. Power
+and IR drop that rest on the SRAM estimates are estimates too.
+
+Checking the views
+~~~~~~~~~~~~~~~~~~
+
+``make check-views`` runs ``scripts/check_views.py`` on the folder. It takes
+the die from ``6_final.def``, which the finishing step writes from the same
+database, and the ports and nets from the netlist view. It is run by hand and
+is not part of ``make checks``. It fails on any of the following, and on a
+view that it can't parse:
+
+* a view that is missing or empty, or a GDS without its header or a
+  ``shofar_smd`` structure,
+* a LEF whose macro size differs from the die, whose signal pins or their
+  directions differ from the netlist's ports, or that has no supply pin,
+* a Liberty without pins or arcs, whose library is not
+  ``shofar_smd_CORNER``, or whose pins differ from the netlist's ports (VDD
+  and VSS aside),
+* corners out of order, where every output's clock-to-output (rise and
+  fall, at the smallest load) must be longer at slow than at typical and
+  longer at typical than at fast,
+* a SPEF of another design, or whose ports and nets differ from the
+  netlist's (a port that the netlist drives through an ``assign`` counts as
+  its driver's net), or SPEF files that are not one extraction,
+* a mode without its SDC, or an SDC for another design or without a clock,
+* a manifest that leaves out a view or whose hash no longer matches it.
+
+We ran ``make views THREADS=2`` with ``FLOW_DIR`` set to a scratch folder
+that links the final database, GDS, netlist and DEF of ``build/flow``. That
+database is the first whole pass (RTL 4942da7, flow 49a1623, finished from
+``5_route``), and the views were written from the working tree on b9fa6a4.
+The run took about 11 minutes, and its models and SDC files came out byte for
+byte as those in ``build/flow/views``. ``make check-views`` passed on it:
+
+==================  ==========================================================
+view                result
+==================  ==========================================================
+files               13 views, all in the manifest with matching hashes
+LEF                 319.68 x 162.00 um, 2,054 signal pins, as the netlist
+Liberty             2,056 pins (2,054 ports, VDD, VSS) and 3,046 arcs a corner
+corner order        2,054 clock-to-output values, all in order; the closest is
+                    ``ring_out_data[30]`` fall, 291.0, 205.3 and 156.1 ps
+SPEF                94,381 nets in each, the netlist's exactly, one extraction
+SDC                 all four modes, two clocks in func and bist, one in shift
+                    and capture
+==================  ==========================================================
+
+To see it fail, link the views into another scratch folder, copy
+``shofar_smd_fast.lib`` over ``shofar_smd_slow.lib`` and run
+``make check-views FLOW_DIR=...`` there, with ``6_final.def`` linked too. It
+then reports three problems and exits non-zero::
+
+  FAIL shofar_smd_slow.lib: library is shofar_smd_fast, not shofar_smd_slow
+  FAIL Liberty: 2054 of 2054 clock-to-output values are not ordered by corner, such as
+    bucket_in_tready cell_rise (slow 471.2, typical 599.7, fast 471.2 ps); ...
+  FAIL manifest.txt: shofar_smd_slow.lib has changed since the manifest was written
+  views FAIL: 3 problems in .../views
+
+A LEF with a wrong size and a renamed pin, a missing and an empty SDC, and a
+truncated SPEF failed in the same way.
+
+Not run: no top-level timing has used the models, so how closely they follow
+flat timing at the top is not measured, and the copied GDS was not checked
+again beyond the sign-off of ``6_final.gds``. The database is not signed
+off, and the views carry its open misses, among them the setup miss on the
+``scan_enable`` fan-out and the hold misses at FF and in the test modes.

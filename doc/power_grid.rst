@@ -15,9 +15,9 @@ Bumps
 
 The bumps sit on a 50 um pitch with the first at (25, 25) um from the block
 origin. A bump carries ``VDD`` where its column and row indices add up to an
-even number and ``VSS`` otherwise, and each has a 16 um landing pad. The
-measured die of 318.1 x 161.2 um lies under six columns and three rows of
-whole pads:
+even number and ``VSS`` otherwise, and each has a 16 um landing pad. The die
+of the fixed outline, 319.68 x 162.00 um, lies under six columns and three
+rows of whole pads:
 
 ======  ======  ======  ======  ======  ======  ======
 y (um)  x = 25  75      125     175     225     275
@@ -29,15 +29,21 @@ y (um)  x = 25  75      125     175     225     275
 
 Only pads that lie wholly over the block are counted. Each rail is fed at the
 M9 straps of its own net under its pads. ``scripts/bump_sources.py`` reads
-those straps from the floorplan database and writes five points, 3.2 um apart,
+those straps from a database of the flow and writes five points, 3.2 um apart,
 on every own-net strap under each pad into ``signoff/bumps.toml``. With two
 straps under each pad that makes ten points a pad, which stands for the V9
-array that the top level drops onto the straps. The file must be written again
-whenever the die size changes, from the flow's floorplan database:
+array that the top level drops onto the straps. The committed file is
+generated from the final database of the fixed outline, and its header names
+that database and the die. The floorplan database gives the same points,
+because the grid is not changed after the floorplan stage. Generate the file
+again whenever the outline or the M9 straps change:
 
 .. code-block:: sh
 
-   openroad -python -no_init scripts/bump_sources.py FLOORPLAN.odb signoff/bumps.toml
+   openroad -python -no_init scripts/bump_sources.py build/flow/6_final.odb signoff/bumps.toml
+
+The script stops with an error and writes nothing when a pad has no strap of
+its own net wholly under it.
 
 Budget
 ------
@@ -133,3 +139,48 @@ the platform. The early analysis gives them 0.401 ohm/sq, as M7, which is a
 little above the extraction rules' 0.34 and 0.36 ohm/sq (8.4e-3 and 8.9e-3 in
 ``set_layer_rc`` units at minimum width). signoff applies the kit's own
 figures whatever the flow sets.
+
+Measured drop
+-------------
+
+These figures come from signoff's power and ir checks alone, on the final
+database of the first whole pass (RTL 4942da7, flow of 49a1623,
+``build/flow/6_final.odb``), with the configuration of b9fa6a4 plus the SRAM
+estimates in the functional load and the bump points generated from that
+database. The runs wrote to ``/var/cache/shofar_smd/ir_func`` and
+``/var/cache/shofar_smd/ir_shift``. The bump points are the same as before, so
+only the added SRAM power moves a figure. Every figure rests on the fakeram
+views and is an estimate.
+
+=======================  ==========  ==========  ===============  ===============
+load                     power (mW)  SRAMs (mW)  VDD drop         VSS drop
+=======================  ==========  ==========  ===============  ===============
+func, Liberty only       73.2        26.9        0.95% (6.7 mV)   1.06% (7.4 mV)
+func, with estimates     141.2       94.9        2.02% (14.2 mV)  1.27% (8.9 mV)
+shift                    20.0        5.9         0.30% (2.1 mV)   0.24% (1.7 mV)
+=======================  ==========  ==========  ===============  ===============
+
+The first row is the first whole sign-off. The shift load read the same in
+that sign-off and in this run. Both loads pass the 2.4% limit, but ``VDD``
+at the functional peak is 0.02% over our 2.0% design budget::
+
+   drop/VDD  2.0227 % (at most 2.4), 14.2 mV at u_duplicate_mark.table_way[1].u_table.u_macro (303.34, 143.184)
+   drop/VSS  1.2709 % (at most 2.4), 8.9 mV at u_binner.u_bucket_stage.u_datapath.g_macro[0].u_sram.u_macro (34.785, 136.128)
+
+The worst ``VDD`` point is where the early analysis put it. Two table macros
+sit in the north-east corner, whose nearest pad (275, 125) carries ``VSS``,
+and each draws 5 mW there (1.0 mW from Liberty and the 4 mW estimate) on
+281 um2. ``table_way[0]`` reads 12.5 mV and ``table_way[3]`` 9.1 mV, and no
+other macro passes 8.2 mV.
+
+The sum over-counts the SRAMs, because Liberty's 26.9 mW already holds part
+of the access power. To bound that we ran the functional load once more with
+each estimate reduced by its macro's Liberty figure (4.16, 3.15 and 2.98 mW),
+so that the SRAMs draw exactly the specification's 68 mW. That run read
+1.62% (11.3 mV) on ``VDD`` at the same table macro and 1.16% (8.1 mV) on
+``VSS``, with 114.3 mW in all. Its configuration is not committed, and its
+output is in ``/var/cache/shofar_smd/ir_func_net``. The committed load keeps
+the full estimates on the safe side, so the design budget is missed by
+0.02% only when the access power is counted twice.
+
+The grid, DRC, LVS and timing checks were not part of these runs.

@@ -192,6 +192,85 @@ duplicate marker) sit below the group gates and are cloned per band where
 their registers span bands. All group gates are open while ``scan_enable`` is
 low.
 
+The core tree is built from one cell, the LVT ``BUFx12``, for its trunks,
+leaves and balance stages, and every clock gate is LVT (``ICGx4`` for the
+shift-group and ring gates, ``ICGx2`` for the functional gates). All stages
+therefore scale alike from FF to SS, and a branch that is balanced at SS
+stays balanced at FF. Clock wires are estimated on M5 (about 19 ohm/um rather
+than the platform's average of 51) and routed on M4 to M7.
+
+A register is clocked through the ``clock_mux``, the root buffers, its
+shift-group gate and then, for most registers, one or two functional gates,
+with tree buffers between them. The gates sit at these depths below the mux
+output, and the last column counts the flops whose last gate lies there:
+
+==========================================================  =====  ======
+gates                                                       depth  flops
+==========================================================  =====  ======
+shift-group gates                                           1      1,798
+functional gates, their band copies and split-point gates   2      11,610
+binner sub-gates (staging, queues, bursts, compare, count)  3      5,537
+==========================================================  =====  ======
+
+Every register sees 13 to 18 cells after the mux, 16 on average. The mux
+output arrives about 90 ps after the clock port at SS (50 ps at FF), and a
+``BUFx12`` stage with its M5 wire takes about 31 ps at SS (18 ps at FF), so
+the planned insertion delay of ``core_clk`` is 90 + 16 x 31, or about 590 ps
+at SS, and 50 + 16 x 18, or about 340 ps at FF.
+
+The tree builder balances each gated net on its own and levels the gated
+branches only coarsely, so the flow levels them after the build. Every
+branch (a functional gate, a subtree, a leaf buffer, or the buffer of an
+SRAM clock pin) is measured at both corners and moved to a common target 25
+ps above the builder's mean at SS. An early branch gets ``BUFx12`` stages in
+front of its input, 24 ps each at SS and 14 ps at FF. A late branch skips a
+buffer of a delay chain above it, and a late subtree takes its input one
+level higher up. A branch within half a stage (12 ps) of the target is left
+alone. Registers on one leaf lie within 5 ps of each other, so the planned
+skew is about 17 ps either side of the mean at the tree stage, which leaves
+some 30 ps of the 50 ps bar for routing and extraction. Leaf nets whose
+slowest pin would exceed 45 ps of slew at SS are split between two buffers
+side by side. Each SRAM clock pin
+has a ``BUFx12`` of its own beside the macro, fed two levels above the
+nearest leaf and delayed like a leaf.
+
+A lockup latch is clocked on the falling edge, which arrives 22 to 45 ps
+after the rising edge at the flops beside it, so a late latch takes its clock
+one level higher up. ``ring_clk`` is asynchronous to ``core_clk`` in func and
+bist, and its tree (378 registers, about 175 ps at SS) is not aligned with
+the core's. In shift and capture both roots carry ``test_clk``, and delay
+cells on the ring mux's test input bring the ring registers to the arrival of
+the core registers they exchange data with.
+
+The balanced tree was measured on the stitched database of the flow at
+commit 7b45528 (``build/flow_next/3_stitch.odb``), rerun through the clock
+tree stage with this revision's tree scripts, both corners loaded and
+placement parasitics, before timing repair. The first column is that
+stage's tree as the flow at 7b45528 built it. Insertion delays and offsets
+are those of ``core_clk``, with offsets from the mean arrival of all its
+registers. The SRAM figures are estimates, because they rest on the fakeram
+views.
+
+=========================================  ==================  ==================
+figure                                     tree builder alone  balanced tree
+=========================================  ==================  ==================
+insertion at SS, min / mean / max          523 / 560 / 660 ps  569 / 587 / 658 ps
+mean insertion at FF                       326 ps              342 ps
+flops off the mean at SS                   -37 to +47 ps       -18 to +27 ps
+flops off the mean at FF                   -22 to +32 ps       -12 to +19 ps
+port registers off the mean at SS          -28 to +40 ps       -18 to +25 ps
+SRAM clock pins off the mean at SS         -145 to +29 ps      -19 to +14 ps
+lockup latches off the mean at SS          0 to +99 ps         -2 to +70 ps
+worst clock-pin slew at SS                 74 ps               47 ps
+worst flop off the mean, own clock check   56.5 ps             37.5 ps
+=========================================  ==================  ==================
+
+The lockup latches are the only registers still outside 30 ps of the mean,
+and none of them lies on a port path. The own clock check (utilization,
+insertion delay and skew, at SS alone) estimates clock wires at the
+platform's average of 51 ohm/um rather than on M5, so it reads the long
+trunks slower and the spread wider than the flow does.
+
 In test modes the SDC puts a generated clock on the ring mux output. Ring
 ports and their registers are then timed against the ring tree's arrival
 rather than the mean of the much longer core tree, which would otherwise
@@ -472,9 +551,15 @@ The two peak loads are these:
   toggles half its bits each cycle. The SRAMs add 7 mW per
   ``fakeram_256x128``, 6 mW per ``fakeram7_64x256`` and 4 mW per
   ``fakeregfile_128x64``, 68 mW in all. These are estimates, because they rest
-  on the fakeram views.
+  on the fakeram views. The functional load hands them to signoff as
+  ``macro_mw``, which adds each one to what the fakeram Liberty gives that
+  macro for the workload's activity. Liberty's figure already holds part of
+  the access power, so the sum counts that part twice and errs on the safe
+  side.
 * Shift peak. Random data shifts through all chains at ``test_clk`` with the
-  SRAMs disabled.
+  SRAMs disabled. Nothing is added for them, because the wrappers hold every
+  SRAM enable low in test modes. The macros then draw only what Liberty gives
+  for their clock pins and leakage.
 
 The functional peak comes to about 3 W/mm2 (an estimate), three times the
 density of the kit's reference case. That is about 120 mW over the core, or

@@ -125,6 +125,90 @@ key               contents
 ``flops``         the flops from ``scan_in`` to ``scan_out``
 ================  ============================================================
 
+Capture
+-------
+
+In capture (``test_mode`` high, ``scan_enable`` low) every group gate is
+open and all scan flops take the same ``test_clk`` edge. The SRAMs are held
+disabled and their read data stays unknown, so each wrapper's output
+register takes the copy of its input registers instead (*Shofar-SMD
+specification*, section SRAMs in test modes and memory BIST). Apart from the
+macros, the only state outside the chains is the reset synchronizers, the
+phase counter and the latches in the clock gates and lockups. A capture must
+see no unknown from any of them, because an unknown bit can't be compared on
+the tester and spoils the pattern.
+
+The capture check (``check-capture-x``) shows this on the final netlist. It
+starts with every flop, latch and SRAM word unknown, clears the phase counter
+with three edges while ``scan_enable`` is low, and loads every chain with its
+own 16-bit LFSR pattern, shifting as in the scan shift simulation. The load
+takes ``4 x 1,208`` edges, and the shorter chains drop their first bits. One
+edge with ``scan_enable`` low captures, and the unload then shifts all
+chains out. Before the first unload edge, ``scan_out`` shows what the last
+flop captured, and after shift ``k`` it shows flop ``L - 1 - k``, counted
+from ``scan_in``. An unknown bit is therefore reported by chain, position and
+flop name from the chain description. The unload runs 48 shifts further with
+a second pattern behind the captured data, which must come out after
+exactly ``L`` shifts with the chain's parity. A chain that is longer or
+shorter than its description says fails this way, and so does a chain count
+or scan port width other than 16.
+
+The tester drives every input in every cycle, so the check gives every input
+a defined value and holds it through load, capture and unload:
+
+===================================  ==================  ================================================
+inputs                               value               reason
+===================================  ==================  ================================================
+``test_mode``                        1                   test modes
+``scan_enable``                      0 at the capture    shift and capture
+                                     edge, else 1
+``core_rst_n``, ``ring_rst_n``       1                   the reset synchronizers are outside the chains
+                                                         and clear during the load
+``core_clk``, ``ring_clk``           0                   not selected by the clock muxes in test modes
+``ring_node_id``                     3                   strapped at the top
+every other input                    pseudo-random       part of the pattern, chosen from ``--seed``
+===================================  ==================  ================================================
+
+The resets are held inactive as the specification requires for shift and
+capture. With ``core_rst_n`` low at the capture edge every register with a
+reset would capture its reset value. That is defined but hides the logic
+behind it, which is why ATPG normally holds a reset input at its inactive
+value by an input constraint (*Practical Tessent ATPG, from stuck-at to
+transition-delay test and debugging simulation mismatches*, section 2.3).
+Note that the check does not cover unknown inputs. At the top, every input
+of the block must have a defined value at the capture edge, whether it comes
+from the tester or from scanned logic.
+
+On the final netlist of the first whole sign-off pass (RTL 4942da7, flow
+49a1623, ``build/flow/6_final.v`` with ``build/flow/reports/scan_chains.json``)
+no captured bit is unknown:
+
+====================================  =========================================  ========
+run                                   result                                     time
+====================================  =========================================  ========
+seed 1 (every valid input low)        pass, 19,315 bits, none unknown            312 s
+seed 2 (``record_in_tvalid`` and      pass, 19,315 bits, none unknown            313 s
+``bucket_in_tvalid`` high)
+seed 3 (``record_in_tvalid`` and      pass, 19,315 bits, none unknown            355 s
+``ring_in_valid`` high)
+``make check-capture-x``, seed 1      pass, 19,315 bits, none unknown            365 s
+====================================  =========================================  ========
+
+In the netlist the D input of a wrapper's output register is an ``AO21``
+that ORs the input copy, ANDed with ``test_mode``, with the macro read data,
+ANDed with the inverse of ``test_mode`` (for example at
+``u_binner.u_bucket_stage.u_datapath.g_macro[0].u_sram.read_data[69]_reg``).
+With ``test_mode`` high the unknown read data meets a 0 at the AND, so it
+stops there even in the pessimistic four-state models. The reset
+synchronizers take every group 2 edge of the load with their inputs high
+and read 0 long before the capture. The phase counter counts from its clear
+before the load, and with ``scan_enable`` low every group gate is open
+whatever its value.
+
+For the first bad input in the table of the project's own checks, a copy of
+``build/flow/6_final.v`` was made with ``sed``, changing only that flop's
+``D`` connection, in a work folder outside the repository.
+
 Memory BIST
 -----------
 
@@ -147,7 +231,7 @@ on the command line.
 The project's own checks
 ------------------------
 
-``make checks`` runs all six on the final netlist and database. Each one
+``make checks`` runs all seven on the final netlist and database. Each one
 takes its file from a variable, so that it also runs on an earlier stage,
 for example ``make check-merge CHECK_DB=build/flow/4_cts.odb``. Every check
 ends with a line ``NAME PASS`` or ``NAME FAIL``, exits non-zero on a miss,
@@ -166,6 +250,10 @@ scan shift        ``check-scan``        final netlist, chain      all 16 chains 
                                                                   ``L`` shifts, with the right parity, no
                                                                   ``scan_out`` changes on another group's
                                                                   edge, and the lengths are within 2%
+capture unknowns  ``check-capture-x``   final netlist, chain      no bit captured after a pseudo-random load
+                                        description               unloads unknown, and every chain unloads
+                                                                  the pattern behind it after exactly ``L``
+                                                                  shifts
 memory BIST       ``check-bist``        final netlist             the clean run reads ``0x00010000`` and the
                                                                   stuck-bit run sets exactly that macro's bit
 reset unknowns    ``check-reset-x``     RTL and final netlist     no control output is unknown on any falling
@@ -214,6 +302,11 @@ check               bad input                                       result
 ==================  ==============================================  ==========================================
 scan shift          a chain description with one flop dropped       chain 5 failed, matched 1,446 flops
                     from chain 5                                    not inverting instead of 1,445 inverting
+capture unknowns    netlist copy with the D input of                one unknown bit, chain 9 position 500,
+                    ``u_control_registers.oversize_count[21]_reg``  that flop
+                    tied to ``1'bx``
+capture unknowns    a run with ``--skip-load 5``, which leaves      2,075 unknown bits in chains 1 to 11, 925
+                    ``scan_in[5]`` unknown during the load          of them in chain 5
 memory BIST         RTL copy with sort buffer fail bits tied low    stuck run read ``0x00010000``
 reset unknowns      RTL copy without the reset of                   ``sorted_out_tlast`` unknown from 140 ns
                     ``sorted_out_tlast``
@@ -229,26 +322,25 @@ clock figures       quick tree without balancing                    ``core_clk``
 Status
 ------
 
-The flow has no final netlist yet. The stitch stage has run on the
-placement at ``K = 4`` (the figures above), but the checks have been run only
-on an earlier trial placement with the merge tree at eight ways (23,184 scan
-flops), stitched and written out as a netlist. The clock check was run only
-on a quick tree of an earlier netlist.
+The checks have run on the final netlist and database of the first whole
+pass of the frozen RTL (flow of 49a1623, ``build/flow``), and the clock
+figures also on the clock-tree database of the second pass
+(``build/flow_v3``, flow of dee010a).
 
 ==============  ======================================  ==============================================
 check           run on                                  result
 ==============  ======================================  ==============================================
-stitch          trial placement                         16 chains of 1,449, 291 lockups, 44 gate
-                                                        copies, legal placement, 6 s
-scan shift      trial netlist after stitching           pass, 11,592 edges, 459 s
-memory BIST     trial netlist after stitching           pass, and the stuck bit reads ``0x00010020``
-reset unknowns  RTL, trial netlist after stitching      pass
-SLVT share      trial netlist after stitching           pass, 0% (no repair has used SLVT yet)
-merge timing    trial placement after stitching         pass, 7 nodes, worst compare slack 6.8 ps
-                                                        (placement parasitics, ideal clocks)
-clock figures   trial placement                         fail, no clock tree
+scan shift      final netlist, first pass               pass, 16 chains of 1,207 to 1,208, 339 lockups
+memory BIST     final netlist, first pass               pass, and fails with one stuck bit
+reset unknowns  RTL and final netlist, first pass       pass
+capture         final netlist, first pass               pass, 19,315 bits, none unknown, three seeds
+SLVT share      final netlist, first pass               pass, 1.01%
+merge timing    final database, first pass              pass, 3 nodes, worst compare slack 96.2 ps
+clock figures   final database, first pass              fail, a flop 187.3 ps off the mean
+clock figures   clock-tree database, second pass        pass, 40.0 ps off the mean against 50 ps
+                                                        (placement estimate)
 ==============  ======================================  ==============================================
 
-None of these figures stand for the block yet. The checks must be run on
-the final netlist and database, and the SRAM paths in the timing checks rest
-on the fakeram views, so their slack is an estimate.
+The second pass has not reached a final netlist yet, so the checks other
+than the clock figures have not run on it. The SRAM paths in the timing
+checks rest on the fakeram views, so their slack is an estimate.

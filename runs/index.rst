@@ -31,6 +31,13 @@ ECO, b5bbbee                    ECO         -148.2 [3]  -7,850 [3]    -11.9 [3] 
 sign-off func, b5bbbee          final       -634        -43,530       -140       --        2      14,216            `Full pass b5bbbee`_
 clock tree, e02a0c6             CTS         -21.1       -848          +7.7       --        --     --                `Full pass b5bbbee`_
 global route, e02a0c6           GRT         -57.7       -215          +4.0       0         --     --                `Full pass b5bbbee`_
+placement, dee010a              placement   -32.2       -3,804        +10.9      --        --     --                `Closure pass dee010a`_
+clock tree, 8030bf3             CTS         -80.6       -3,426        +6.9       --        --     --                `Closure pass dee010a`_
+mode passes, dee010a            CTS         -36.8       -2,850        -4.1       --        --     --                `Closure pass dee010a`_
+global route, dee010a           GRT         +3.6        0             +10.0      0         --     --                `Closure pass dee010a`_
+mode passes, 71f3285            CTS         -38.3       -4,005        +10.0      --        --     --                `Closure pass dee010a`_
+global route, 71f3285           GRT         -8.1        -58           +4.8       0         --     --                `Closure pass dee010a`_
+ECO, 49a1623 routed copy        ECO         +3.0 [4]    0 [4]         -16.8 [4]  --        --     --                `ECO stage`_
 ==============================  ==========  ==========  ============  =========  ========  =====  ================  ======================
 
 .. _First synthesis: first_synthesis.rst
@@ -42,7 +49,17 @@ global route, e02a0c6           GRT         -57.7       -215          +4.0      
 .. _Clock tree 2fef320: clock_tree_2fef320.rst
 .. _Detailed route 2fef320: detailed_route_2fef320.rst
 .. _Full pass b5bbbee: full_pass_b5bbbee.rst
+.. _Closure pass dee010a: closure_dee010a.rst
+.. _ECO stage: eco_stage.rst
 
 [1] before the tree stage's repair; the ECO of 2fef320 failed on its own SPEF (STA-1670).
 [2] placement parasitics on the routed database.
 [3] extracted, before the ECO's repair; the ECO stopped (a crash, then a detailed route that restarted over the whole block).
+[4] after repair on extracted parasitics, with estimates for the new nets; the detailed route that must follow was stopped, not incremental.
+
+Records that belong to no single row: `scan_enable held low`_ (the case in
+func, its path reports and the buffer tree) and `Worst paths dee010a`_ (each
+mode's worst paths after global route of the second pass).
+
+.. _scan_enable held low: scan_enable_case.rst
+.. _Worst paths dee010a: worst_paths_dee010a.rst
