@@ -74,7 +74,8 @@ hold input data until that arrival. The block's timing assumes a
    * - test
      - ``test_mode``, ``scan_enable``, ``scan_in``, ``scan_out``
      - south
-     - scan ports 0.5 ns at ``core_clk`` in function and BIST
+     - ``scan_in``, ``scan_out`` and ``test_mode`` 0.5 ns at ``core_clk``
+       in function and BIST, where ``scan_enable`` is static low
    * - clocks, resets
      - ``core_clk``, ``ring_clk``, ``test_clk``, ``core_rst_n``,
        ``ring_rst_n``

@@ -291,7 +291,7 @@ pass-through out             east    500 ps           ``core_clk``    470 ps
 sorted records, duplicates   east    450 ps           ``core_clk``    520 ps
 DMA staging out, bucket in   north   550 ps           ``core_clk``    420 ps
 ring                         south   4 ns             ``ring_clk``    5.7 ns
-scan ports (func, bist)      south   0.5 ns           ``core_clk``    470 ps
+scan in, out (func, bist)    south   0.5 ns           ``core_clk``    470 ps
 every port (shift, capture)  all     1.0 ns           ``test_clk``    1.425 ns
 ===========================  ======  ===============  ==============  ===========
 
@@ -348,24 +348,31 @@ Modes
 ==========  ==========================  ===============================================
 mode        clocks                      case analysis
 ==========  ==========================  ===============================================
-func        ``core_clk``, ``ring_clk``  ``test_mode`` 0
+func        ``core_clk``, ``ring_clk``  ``test_mode`` 0, ``scan_enable`` 0
 bist        ``core_clk``, ``ring_clk``  as func
 shift       ``test_clk``                ``test_mode`` 1, ``scan_enable`` 1
-capture     ``test_clk``                ``test_mode`` 1
+capture     ``test_clk``                ``test_mode`` 1, ``scan_enable`` free
 ==========  ==========================  ===============================================
 
-``scan_enable`` is low in func, bist and capture but carries no case there. A
-case of 0 makes every shift-group gate's enable constant, and OpenSTA then
-passes no clock edge through the gates, so no register behind them would be
-timed. Left free, these modes also time the shift paths, which only adds
-paths. The BIST select carries no case either. Func therefore times the paths
-from the BIST controller to the wrapper multiplexers, and bist reads the func
-constraints unchanged.
+``scan_enable`` is a static test pin in func and bist, like ``test_mode``,
+and is held at 0 there by case analysis. Every scan flop then selects D and
+every shift-group gate has its enable at 1. Sign-off passes the clock
+through such a gate, whose ``GCLK`` is ``CLK`` ANDed with its latch, and
+times the registers behind it. OpenROAD's timer passes no edge through an
+ICG with its enable held at 1, so the flow's own sessions drop the case as
+the SDC sets it and time the port's fan-out in both states, which only adds
+paths (runs, ``scan_enable`` held low). In capture ``scan_enable`` is left
+free: it falls after the last shift edge and must reach every SE pin and
+group-gate enable before the capture edge, so its whole distribution is
+timed against ``test_clk`` within the tester's budget. The BIST select
+carries no case. Func therefore times the paths from the BIST controller to
+the wrapper multiplexers, and bist reads the func constraints unchanged.
 
 All ports are constrained in all four modes. In shift and capture each port has
 a 1.0 ns tester budget on ``test_clk``, or on the ring root's generated clock
-for ring ports. In func and bist the scan ports have a 0.5 ns budget on
-``core_clk``.
+for ring ports. In func and bist ``scan_in``, ``scan_out`` and ``test_mode``
+have a 0.5 ns budget on ``core_clk``, and ``scan_enable`` is held by its
+case.
 
 Shift is timed as if each group gate passed each ``test_clk`` edge. That is
 conservative for setup and exact for hold inside a group, and no multicycle

@@ -63,3 +63,9 @@ mode's worst paths after global route of the second pass).
 
 .. _scan_enable held low: scan_enable_case.rst
 .. _Worst paths dee010a: worst_paths_dee010a.rst
+
+Commit names in the records of the second pass (8030bf3, dee010a, 71f3285,
+d0dfaa8, c38f622, b9c5de7, 22d1f2f, 00a325d, 1b70cfa, 18fa933) name commits
+of a working history that was not kept. The same files were committed again
+as cd11a63 to 51a24dd, as they stood at the end of that history, and the
+third pass is built from those.
