@@ -19,7 +19,7 @@ scan chains            ``scan_stitch.tcl``   ``3_stitch.odb``            ``stitc
 clock tree             ``clock.tcl``         ``4_cts.odb``               ``cts``
 global route           ``route.tcl``         ``5_1_grt.odb``             ``grt``
 detailed route         ``route.tcl``         ``5_route.odb``             ``route``
-ECO                    ``eco.tcl``           ``5_eco.odb``               ``eco``
+ECO                    ``eco_swap.tcl``      ``5_eco.odb``               ``eco``
 fill, GDS, netlist     ``finish.tcl``        ``6_final.odb``, ``.gds``   ``finish``, ``gds``
 hand-off views         ``views.tcl``         ``views/``                  ``views``
 sign-off               ``signoff``           ``build/signoff/``          ``signoff``
@@ -148,24 +148,47 @@ routing step and there is nothing to repair.
 ECO
 ---
 
-``eco.tcl`` takes the routed database and extracts it with the kit's rules,
-in two sessions. The repair session keeps the tree's buffers from repair,
-reads the extraction per corner, runs ``repair_design`` and then
-``repair_timing`` with 5 ps margins on setup and hold, and gives any endpoint
-that ``repair_timing`` leaves with a hold miss (RSZ-0064) a delay cell in
-front of its pin. The unchanged cells are locked, so that the legalizer moves
-only new and resized ones, and the wires of every net on a changed cell are
-destroyed and listed in ``reports/5_eco_nets.txt``. The routing session then
-routes those nets. It is watched, and the stage fails when the router works
-on far more than the changed nets (FLW-0023, FLW-0024) or when unchanged nets
-have lost their wires before it starts (FLW-0020). ``reports/5_eco.txt``
-gives slack at both corners before and after, cells and nets changed, and
-each step's time and memory.
+The ECO repairs the routed database on its extracted parasitics. It has two
+kinds, chosen by ``ECO_KIND``.
 
-On this OpenROAD the detailed route of a routed block restarts over the
-whole block even for six changed nets, so the stage stops (runs, ECO stage).
-``make signoff FINISH_INPUT=5_route`` finishes the routed database as it
-stands until then, and the ECO's misses stay in the sign-off figures.
+``swap``, the default, runs ``eco_swap.tcl`` and changes no wire. A cell of
+the kit has the same outline and pin shapes in its R, L and SL flavours, so a
+cell swapped for another flavour keeps its routing; the stage compares the
+two masters' outlines and pin shapes before each swap and refuses any other.
+Its sessions share one extraction (``5_eco.spef``, written by the first) and
+each writes ``5_eco.odb`` in turn:
+
+- ``func`` at SS and FF together: ``repair_timing -setup`` with the flavour
+  swap as its only move (no buffering, sizing, cloning or pin swaps), a
+  faster flavour for each driver over its slew limit, and hold at FF by
+  slower flavours. A hold swap takes the cell on the failing path with the
+  most setup slack, and is taken back if its setup slack falls under 5 ps.
+  The SLVT share must stay at or under 24%.
+- ``shift`` and ``capture``, one corner a session, since their ring clock
+  mixes corners when two are loaded: hold swaps only, on cells that kept at
+  least 40 ps of func setup slack in the ``func`` session
+  (``reports/5_eco_func_slack.txt``).
+- ``func`` read again at both corners for what the test-mode swaps did.
+
+Every session checks that no cell moved and no pin changed its net
+(FLW-0032), and every swap is listed in ``reports/5_eco_swaps.txt`` with the
+figures of each session in ``reports/5_eco.txt``. What a swap cannot repair
+stays for sign-off to show.
+
+``route`` runs ``eco.tcl``: repair with new and resized cells, then a
+detailed route of the changed nets. The repair session keeps the tree's
+buffers from repair, reads the extraction per corner, runs ``repair_design``
+and then ``repair_timing`` with 5 ps margins on setup and hold, and gives any
+endpoint that ``repair_timing`` leaves with a hold miss (RSZ-0064) a delay
+cell in front of its pin. The unchanged cells are locked, so that the
+legalizer moves only new and resized ones, and the wires of every net on a
+changed cell are destroyed and listed in ``reports/5_eco_nets.txt``. The
+routing session then routes those nets. It is watched, and the stage fails
+when the router works on far more than the changed nets (FLW-0023,
+FLW-0024) or when unchanged nets have lost their wires before it starts
+(FLW-0020). On this OpenROAD the detailed route of a routed block restarts
+over the whole block even for six changed nets, so this kind stops itself
+(runs, ECO stage).
 
 Finishing
 ---------

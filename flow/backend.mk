@@ -65,14 +65,38 @@ $(FLOW_DIR)/5_1_grt.odb: $(FLOW_DIR)/5_1_1_grt.odb
 	    $(call log,5_1_grt_$${mode}_$$corner) || exit 1; \
 	done
 
+# The detailed route runs alone on the machine, so it takes 14 of its 15
+# cores; its first whole run took 2 h 51 min at eight (runs, detailed route
+# of 2fef320).
+ROUTE_THREADS ?= 14
+
 $(FLOW_DIR)/5_route.odb: $(FLOW_DIR)/5_1_grt.odb
-	ROUTE_STEP=detailed $(TWO_CORNERS) $(OPENROAD) flow/route.tcl $(call log,5_route)
+	ROUTE_STEP=detailed THREADS=$(ROUTE_THREADS) $(TWO_CORNERS) openroad -exit -no_init -no_splash \
+	  -threads $(ROUTE_THREADS) flow/route.tcl $(call log,5_route)
 
 # ECO on the routed database
-ECO_STAMP := $(call stamp,eco,flow/setup.tcl flow/eco.tcl $(CONSTRAINTS),$(FILL_CELLS))
+# ECO_KIND = swap (the default) repairs in place by threshold-voltage swaps,
+# which change no wire, in one session a mode (flow/eco_swap.tcl). route
+# repairs with new and resized cells and reroutes what changed
+# (flow/eco.tcl), which this router does not yet do incrementally, so that
+# kind stops itself (runs/eco_stage.rst).
+ECO_KIND ?= swap
+ECO_STAMP := $(call stamp,eco,flow/setup.tcl flow/eco.tcl flow/eco_swap.tcl $(CONSTRAINTS),$(FILL_CELLS) $(ECO_KIND))
+ECO_PASSES := extract func shift:fast shift:slow capture:fast capture:slow read:func
 
 $(FLOW_DIR)/5_eco.odb: $(FLOW_DIR)/5_route.odb $(ECO_STAMP)
+ifeq ($(ECO_KIND),route)
 	$(TWO_CORNERS) $(OPENROAD) flow/eco.tcl $(call log,5_eco)
+else
+	rm -f $(FLOW_DIR)/reports/5_eco.txt $(FLOW_DIR)/reports/5_eco_swaps.txt
+	cp $< $@
+	for pass in $(ECO_PASSES); do \
+	  IFS=: read -r step corner <<< "$$pass"; \
+	  if [ $$step = read ]; then mode=$$corner; corner=; else mode=; fi; \
+	  ECO_PASS=$$step ECO_MODE=$$mode ECO_CORNER=$$corner $(TWO_CORNERS) $(OPENROAD) flow/eco_swap.tcl \
+	    $(call log,5_eco_$${step}_$${mode}$${corner}) || exit 1; \
+	done
+endif
 
 # Fill, final database, netlist and GDS
 # FINISH_INPUT = 5_route finishes the routed database as it stands, for a
