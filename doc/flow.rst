@@ -155,6 +155,8 @@ kinds, chosen by ``ECO_KIND``.
 the kit has the same outline and pin shapes in its R, L and SL flavours, so a
 cell swapped for another flavour keeps its routing; the stage compares the
 two masters' outlines and pin shapes before each swap and refuses any other.
+Clock gates, macros and the clock tree's cells are never swapped; the
+``scan_enable`` tree, kept from resizing and buffering, may change flavour.
 Its sessions share one extraction (``5_eco.spef``, written by the first) and
 each writes ``5_eco.odb`` in turn:
 

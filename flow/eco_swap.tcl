@@ -141,16 +141,25 @@ proc sibling {master step} {
   return [expr {[dict get $::geometry_ok $key] ? $other : ""}]
 }
 
+# Cells the swaps may change: no clock gate, tap, fill or macro, and nothing
+# kept from repair (the clock tree), except the scan_enable tree, whose
+# buffers are kept only from resizing and buffering and may change flavour.
 proc swappable {inst} {
   set master [$inst getMaster]
-  return [expr {![$inst isDoNotTouch] && ![$master isBlock] && ![string match ICG* [$master getName]]
-    && ![string match TAP* [$master getName]] && ![string match FILL* [$master getName]]}]
+  if {[$master isBlock] || [string match ICG* [$master getName]]
+      || [string match TAP* [$master getName]] || [string match FILL* [$master getName]]} {
+    return 0
+  }
+  return [expr {![$inst isDoNotTouch] || [string match scan_enable_* [$inst getName]]}]
 }
 
 set swap_log [open $flow_dir/reports/5_eco_swaps.txt a]
 proc swap {inst master why} {
   set from [[$inst getMaster] getName]
+  set kept [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
   $inst swapMaster $master
+  $inst setDoNotTouch $kept
   puts $::swap_log "$::pass $why [$inst getName] $from [$master getName]"
 }
 
