@@ -227,10 +227,14 @@ frozen RTL.
        repair did not run.
      - serious
      - Repair after global route, and again in the ECO on extracted
-       parasitics. The ECO's detailed route must touch only the changed
-       nets. On this OpenROAD it still restarts over the whole block, so the
-       stage stops itself rather than run for hours, and this finding is open.
-     - Run record *ECO stage*, then sign-off's electrical and slack checks
+       parasitics. The insert-and-reroute ECO still restarts the detailed
+       route over the whole block on this OpenROAD, so the ECO now repairs by
+       threshold-voltage swaps alone, which change no wire. In the third pass
+       that met hold everywhere, but 62 slew violations at SS stay, on
+       weak drivers that the global-route repair passed on its estimate, and
+       this finding is open for slew.
+     - Run records *ECO stage* and *Closure pass 51a24dd*, then sign-off's
+       electrical and slack checks
    * - F5
      - Two M4 spacing markers where a staging macro's lowest pin sits 60 nm
        above the macro stacked under it.

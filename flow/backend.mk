@@ -179,18 +179,25 @@ check-views: | $(FLOW_DIR)/logs
 	scripts/check_views.py $(VIEW_DIR) --def $(FLOW_DIR)/6_final.def --corners $(VIEW_CORNERS) \
 	  --modes $(MODES) $(call log,check_views)
 
-# Sign-off of both power loads, then the project's own checks. Every step
-# runs, and the target fails if any of them failed. The sub-make has a line
-# of its own, because make runs a line that calls $(MAKE) even under -n.
+# Sign-off of both power loads and the project's own checks, side by side:
+# each load on six jobs and the checks on three threads. Every step runs,
+# and the target fails if any of them failed. The checks are started as
+# 'make' rather than $(MAKE), because make runs a line that names $(MAKE)
+# even under -n, and this line must not run then.
 SIGNOFF_STATUS := build/signoff/status
+SIGNOFF_JOBS ?= 6
 
 signoff: $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.gds $(FLOW_DIR)/1_synth.v views
 	rm -rf $(SIGNOFF_STATUS)
 	mkdir -p $(SIGNOFF_STATUS)
 	for load in func shift; do \
-	  status=0; \
-	  signoff run signoff/shofar_smd.toml -D load=$$load --record --out build/signoff/shofar_smd-$$load -j $(THREADS) || status=$$?; \
-	  echo $$status > $(SIGNOFF_STATUS)/$$load; \
-	done
-	mkdir -p $(SIGNOFF_STATUS); status=0; $(MAKE) -k checks || status=$$?; echo $$status > $(SIGNOFF_STATUS)/checks
+	  { status=0; \
+	    signoff run signoff/shofar_smd.toml -D load=$$load --record --out build/signoff/shofar_smd-$$load \
+	      -j $(SIGNOFF_JOBS) > $(SIGNOFF_STATUS)/$$load.out 2>&1 || status=$$?; \
+	    echo $$status > $(SIGNOFF_STATUS)/$$load; } & \
+	done; \
+	{ status=0; make -j1 -k checks FLOW_DIR=$(FLOW_DIR) > $(SIGNOFF_STATUS)/checks.out 2>&1 || status=$$?; \
+	  echo $$status > $(SIGNOFF_STATUS)/checks; } & \
+	wait
+	cat $(SIGNOFF_STATUS)/func.out $(SIGNOFF_STATUS)/shift.out $(SIGNOFF_STATUS)/checks.out
 	for step in func shift checks; do test "$$(cat $(SIGNOFF_STATUS)/$$step)" = 0 || exit 1; done

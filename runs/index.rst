@@ -38,6 +38,13 @@ global route, dee010a           GRT         +3.6        0             +10.0     
 mode passes, 71f3285            CTS         -38.3       -4,005        +10.0      --        --     --                `Closure pass dee010a`_
 global route, 71f3285           GRT         -8.1        -58           +4.8       0         --     --                `Closure pass dee010a`_
 ECO, 49a1623 routed copy        ECO         +3.0 [4]    0 [4]         -16.8 [4]  --        --     --                `ECO stage`_
+placement, 51a24dd              placement   -33.4       -2,640        +11.4      --        --     --                `Closure pass 51a24dd`_
+clock tree, 51a24dd             CTS         -48.4       -2,986        +4.1       --        --     --                `Closure pass 51a24dd`_
+mode passes, 51a24dd            CTS         -20.0       -821          +10.0      --        --     --                `Closure pass 51a24dd`_
+global route, 51a24dd           GRT         -10.5       -10.5         +6.8       0         --     --                `Closure pass 51a24dd`_
+detailed route, 51a24dd         DRT         --          --            --         0         0      --                `Closure pass 51a24dd`_
+swap ECO, e4136b1               ECO         +3.6 [5]    0 [5]         +7.0 [5]   --        --     --                `Closure pass 51a24dd`_
+sign-off, e4136b1               final       met [6]     0             met [6]    --        0      --                `Closure pass 51a24dd`_
 ==============================  ==========  ==========  ============  =========  ========  =====  ================  ======================
 
 .. _First synthesis: first_synthesis.rst
@@ -51,11 +58,14 @@ ECO, 49a1623 routed copy        ECO         +3.0 [4]    0 [4]         -16.8 [4] 
 .. _Full pass b5bbbee: full_pass_b5bbbee.rst
 .. _Closure pass dee010a: closure_dee010a.rst
 .. _ECO stage: eco_stage.rst
+.. _Closure pass 51a24dd: closure_51a24dd.rst
 
 [1] before the tree stage's repair; the ECO of 2fef320 failed on its own SPEF (STA-1670).
 [2] placement parasitics on the routed database.
 [3] extracted, before the ECO's repair; the ECO stopped (a crash, then a detailed route that restarted over the whole block).
 [4] after repair on extracted parasitics, with estimates for the new nets; the detailed route that must follow was stopped, not incremental.
+[5] extracted, read in a session of its own after the swaps; hold is the worst of func at FF.
+[6] sign-off's slack check in every mode at SS, TT and FF; its only failure was a pending row with nothing left under it.
 
 Records that belong to no single row: `scan_enable held low`_ (the case in
 func, its path reports and the buffer tree) and `Worst paths dee010a`_ (each
