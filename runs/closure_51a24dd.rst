@@ -90,7 +90,7 @@ pass. The stacked staging macros, 2 um apart since cd11a63, left no marker.
 ECO by flavour swaps
 --------------------
 
-The ECO (``make eco``, ECO_KIND swap, flow of 63552dc with the swappable
+The ECO (``make eco``, ECO_KIND swap, the stage as committed in e4136b1, with the swappable
 ``scan_enable`` tree) extracted the routed wires once and ran its sessions
 on that SPEF. It changed 113 cells' flavour and no wire, cell or net, and
 took about ten minutes in all::
@@ -124,3 +124,47 @@ two ENA pins, the worst 543.7 ps at SS against 320 ps on ``_130649_/A``. A
 faster flavour of the driver does not reach the limit there, and more drive
 needs new wires, which this router would route over the whole block (runs,
 ECO stage). Their drivers were not examined further in this pass.
+
+Sign-off
+--------
+
+``make -j3 signoff`` on this database (finished from ``5_eco``, views built
+by the same run; the make rule of 51436ec, run from the working tree of
+e4136b1) ran both loads side by side and the own checks beside them. It took
+about 2 h 25 min, most of it in the routing check::
+
+  SIGNOFF FAIL shofar_smd-func (not signed off): 22 passed; failed: rtl, crossings, routing, slack,
+  clocks, record; open: electrical; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The shift load ended the same way. crossings, routing, slack, clocks and
+record failed only because their pending rows had nothing left under them,
+so those rows are gone. Figures: setup slack +3.6 ps, hold +5.6 ps (worst of
+all modes and corners), power 142.8 mW for the functional load and 20.3 mW
+for the shift load (SRAM power an estimate), IR drop 2.03% VDD and 1.62% VSS
+at the functional peak and 0.30% and 0.23% at the shift peak, DRC 0 judged
+markers on 109 of 544 windows, LVS, equivalence and gate simulation pass.
+
+The real misses:
+
+- electrical: 62 pins over the 0.32 ns slew limit at SS, 23 at TT and 69 at
+  FF, worst 508.8 ps on ``_130649_/A``. Its net ``_028736_`` is driven by a
+  synthesis ``BUFx2`` with ten loads, which the repair at global route
+  passed on its estimate.
+- rtl: 50 registers differ from the RTL in the check's comparison, all in
+  the duplicate marker's output stage (``fifo_has_index[0..7]``,
+  ``fifo_has_end[0..7]``, ``beat_then_end``, ``index_data[31:0]``,
+  ``index_last``), and 3 are undecided. equiv (final netlist against the
+  synthesised one), gatesim and the bench pass, and rtl passed on the first
+  whole pass's netlist of the same RTL. The cause was not found.
+
+The own checks on the same final netlist and database passed (reset
+unknowns, SLVT 1.36%, merge single-cycle with +100.7 ps, BIST clean and with
+its stuck bit, scan shift through all 16 chains, capture with no unknown
+among 19,315 bits), except the clock figures: ``core_clk`` insertion 350.5 /
+424.4 / 524.4 ps at SS on the extraction, a flop 100.0 ps off the mean
+against 50 ps. At the tree the placement estimate read a mean of 598.4 ps,
+so the estimate the balance worked on was about 170 ps longer than the
+routed tree, and the balance does not carry over; the late flops were not
+located in this pass. ``make check-views`` passed on the views of this run
+(13 views), and the bump feed points generated from ``6_final.odb`` came out
+identical to ``signoff/bumps.toml``.
