@@ -15,7 +15,7 @@ from synthesis with the committed flow (runs, closure pass 51a24dd): global
 route without overflow, a clean detailed route, and an ECO that repairs by
 threshold-voltage swaps alone, since this router reroutes the whole block
 for any ECO that needs new wires. `make signoff` on that database (started
-at commit e4136b1 with the sign-off rule of this commit's working tree) gave
+at e4136b1 with the side-by-side sign-off rule committed next, in 51436ec) gave
 SIGNOFF FAIL for both loads (22 checks passed in each, record in
 `runs/signoff.csv`). Setup and hold are met in every mode and corner (worst
 +3.6 ps and +5.6 ps), and the clocks, crossings, routing and record checks
