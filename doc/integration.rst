@@ -339,3 +339,11 @@ flat timing at the top is not measured, and the copied GDS was not checked
 again beyond the sign-off of ``6_final.gds``. The database is not signed
 off, and the views carry its open misses, among them the setup miss on the
 ``scan_enable`` fan-out and the hold misses at FF and in the test modes.
+
+The views of the third pass (RTL 4942da7, flow 51a24dd, swap ECO of
+e4136b1, finished from ``5_eco``) were written by its ``make signoff`` into
+``build/flow/views``, and ``make check-views`` passed on them: 13 views, the
+SPEF files holding all 95,896 nets of the netlist, 2,054 clock-to-output
+values in corner order (the closest ``ring_out_data[28]`` fall, 286.3, 203.2
+and 155.4 ps). That database meets setup and hold in every mode and corner
+at sign-off, and still carries 62 slew violations at SS.
