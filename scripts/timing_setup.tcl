@@ -17,9 +17,48 @@ foreach net [$block getNets] {
     break
   }
 }
+# extract_parasitics fills only the extractor's own database: the timer sees
+# the wires once they are written out and read back. Without that read the
+# clock figures of the third pass rested on pin loads alone (424 ps mean
+# insertion, against 561 ps with the wires).
 if {$routed} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  set spef_handle [file tempfile spef_file /tmp/timing_setup.spef]
+  close $spef_handle
+  write_spef $spef_file
+  read_spef $spef_file
+  file delete $spef_file
+  # Every driver with a load must now carry extracted wires. The tree's
+  # dummy loads (clkload*) drive nets with no load, which have no wires.
+  utl::redirectStringBegin
+  report_parasitic_annotation -report_unannotated
+  set annotation [utl::redirectStringEnd]
+  if {![regexp {Found (\d+) unannotated drivers} $annotation -> listed]} {
+    puts "$check_name FAIL: the parasitic annotation report could not be read"
+    exit 1
+  }
+  set unannotated {}
+  foreach line [split $annotation \n] {
+    set name [string trim $line]
+    if {$name eq "" || [string match Found* $name]} {
+      continue
+    }
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+      puts "$check_name FAIL: unannotated driver $name is no pin"
+      exit 1
+    }
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    if {$net ne "NULL" && [$net getITermCount] + [$net getBTermCount] > 1} {
+      lappend unannotated $name
+    }
+  }
+  if {[llength $unannotated]} {
+    puts "$check_name FAIL: [llength $unannotated] drivers have no extracted parasitics: [lrange $unannotated 0 9]"
+    exit 1
+  }
+  puts "parasitics: $listed unannotated drivers, all on nets without a load"
 } else {
   estimate_parasitics -placement
 }
