@@ -9,8 +9,13 @@ foreach lib $::env(BLACKBOX_LIBS) {
   read_liberty -lib $lib
 }
 
-# Arrays in the RTL are registers, since every memory is a macro.
-read_slang --top $top --no-implicit-memories {*}$::env(RTL_FILES)
+# Arrays in the RTL are read as memories and mapped to flops by synth's
+# memory_map, which names each word after its index. Read as plain registers
+# (--no-implicit-memories), an unpacked array is packed with its element 0 in
+# the top bits, so that the flop named fifo_has_index[0] held element 7; the
+# sign-off's rtl check, which reads the RTL with memories, then matched each
+# such flop to the wrong word and found 50 registers differing.
+read_slang --top $top {*}$::env(RTL_FILES)
 hierarchy -check -top $top
 
 # Generic synthesis, flattened
