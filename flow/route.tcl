@@ -43,7 +43,11 @@ if {$::env(ROUTE_STEP) eq "global"} {
 
   # Repair on global-route parasitics
   # Moved and new cells are rerouted incrementally after each repair.
-  repair_design
+  # The third pass passed every slew here and read 62 pins over 0.32 ns at SS
+  # once extracted: the worst, 509 ps, ends a synthesis BUFx2 net of 10 loads
+  # spread over 164 x 54 um with 50 fF of wire. Slew and capacitance are
+  # therefore repaired to 70% and 80% of their limits on this estimate.
+  repair_design -slew_margin 30 -cap_margin 20 -verbose
   global_route -start_incremental
   detailed_placement
   global_route -end_incremental
