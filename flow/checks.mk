@@ -11,9 +11,9 @@ CHECK_THREADS ?= 3
 CHECK_OPENROAD = openroad -exit -no_init -no_splash -threads $(CHECK_THREADS)
 check_log = 2>&1 | tee $(CHECK_DIR)/logs/$(1).log
 
-.PHONY: checks check-scan check-capture-x check-bist check-reset-x check-slvt check-merge check-clocks
+.PHONY: checks check-scan check-capture-x check-bist check-reset-x check-slvt check-merge check-clocks check-interface
 
-checks: check-reset-x check-slvt check-merge check-clocks check-bist check-scan check-capture-x
+checks: check-interface check-reset-x check-slvt check-merge check-clocks check-bist check-scan check-capture-x
 
 $(CHECK_DIR)/logs:
 	mkdir -p $@
@@ -45,3 +45,7 @@ check-merge: | $(CHECK_DIR)/logs
 # Utilization, and skew and insertion delay per clock
 check-clocks: | $(CHECK_DIR)/logs
 	scripts/clock_figures.py $(CHECK_DB) --threads $(CHECK_THREADS) $(call check_log,clocks)
+
+# Ports of the final netlist against the interface document
+check-interface: | $(CHECK_DIR)/logs
+	scripts/check_interface.py $(CHECK_NETLIST) $(call check_log,interface)
