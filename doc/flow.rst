@@ -219,26 +219,30 @@ and serves to catch a broken grid rather than to judge the limit.
 Hand-off views
 --------------
 
-=============================  ==========================================================
-file                           contents
-=============================  ==========================================================
-``shofar_smd.gds``             layout, a copy of ``6_final.gds``
-``shofar_smd.lef``             abstract, occupied layers blocked whole
-``shofar_smd.v``               final netlist without fillers and taps
-``shofar_smd_CORNER.lib``      timing model at ``slow``, ``typical`` and ``fast``
-``shofar_smd_CORNER.spef``     extracted parasitics, one file a corner
-``shofar_smd_MODE.sdc``        constraints of ``func``, ``bist``, ``shift`` and ``capture``
-``manifest.txt``               every file with its corner or mode, hash, commit and run
-=============================  ==========================================================
+================================  ======================================================
+file                              contents
+================================  ======================================================
+``shofar_smd.gds``                layout, a copy of ``6_final.gds``
+``shofar_smd.lef``                abstract, occupied layers blocked whole
+``shofar_smd.v``                  final netlist without fillers and taps
+``shofar_smd_MODE_CORNER.lib``    timing model of ``func``, ``shift`` and ``capture``,
+                                  each at ``slow``, ``typical`` and ``fast``
+``shofar_smd_CORNER.spef``        extracted parasitics, one file a corner
+``shofar_smd_MODE.sdc``           constraints of ``func``, ``bist``, ``shift`` and
+                                  ``capture``
+``manifest.txt``                  every file with its corner or mode, hash, commit and run
+================================  ======================================================
 
-Each timing model is written in a session with only its own corner loaded,
-because a model written with several corners loaded takes the slow corner's
-clock-to-output and hides hold misses at the top. It is written from the
-functional SDC with ``set_driving_cell`` switched off, because
-``write_timing_model`` would count the input's driving cell into every arc,
-which made each clock-to-output 10 to 19 ps longer at SS and would hide that
-much hold at the top. The kit has one set of extraction rules, so the three
-SPEF files are one extraction and differ only in their date line.
+The modes that get a timing model are listed in ``VIEW_MODES`` in
+``flow/backend.mk``. bist reads the functional constraints unchanged, so it
+has none of its own. Each model is written in a session with only its own
+corner loaded, because a model written with several corners loaded takes the
+slow corner's clock-to-output and hides hold misses at the top. It reads its
+corner's SPEF and its mode's SDC with ``set_driving_cell`` switched off,
+because ``write_timing_model`` would count the input's driving cell into
+every arc, which made each clock-to-output 10 to 19 ps longer at SS and would
+hide that much hold at the top. The kit has one set of extraction rules, so
+the three SPEF files are one extraction and differ only in their date line.
 ``make check-views`` (``scripts/check_views.py``) checks the set, as
 described in *Shofar-SMD integration notes*.
 

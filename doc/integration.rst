@@ -16,7 +16,9 @@ Both copies are placed unmirrored (R0), with the block origin on the bump
 grid as described under Power. A mirrored copy would find its bumps off the
 pads that its grid expects, by 12.0 um in y (MX) or 19.7 um in x (MY),
 because the die (319.68 x 162.00 um) is not a multiple of the 50 um pitch in
-either direction.
+either direction. A mirrored copy would also swap its pin sides: MY puts the
+record and pass-through inputs on the east edge and the outputs on the west,
+and MX puts the DMA ports on the south edge with the ring and test ports.
 
 ``ring_node_id[3:0]`` is strapped at the top. The two copies need different
 values, and neither may equal the address of any other node on the ring.
@@ -114,6 +116,32 @@ The block balances its tree so that the port registers lie within 50 ps of
 the mean ``core_clk`` arrival. The Liberty views carry the insertion delay,
 and the top's tree must allow for it at the clock pins.
 
+Resets
+------
+
+``core_rst_n`` and ``ring_rst_n`` are active low and asynchronous, and a
+pulse of any length is seen. Each is released inside the block on the second
+edge of its own clock after it rises, so the top needs no synchronizer of its
+own, and a source may offer data from the first cycle after the rise. The two
+resets are independent and may be released in either order. The ring keeps
+forwarding other nodes' packets through both, and while the core is in reset
+requests to this node are answered with CORE_RESET. The DMA's stream side
+must be reset with ``core_rst_n``, as noted under Ports and budgets. The port
+behaviour is given in *Shofar-SMD interface*, section Resets.
+
+Memory BIST
+-----------
+
+The twelve SRAMs are tested through the ring, in the bist mode, with
+``test_mode`` low and both functional clocks running. The host waits until
+``STATUS[0]`` (address 3) shows the block idle, writes 4 to ``CONTROL``
+(address 2), polls ``STATUS`` until bit 4 shows done and reads
+``BIST_RESULT`` (address 4). A clean run reads ``0x00010000``. Bits [11:0]
+hold one fail bit per macro, [3:0] for the staging macros, [7:4] for the sort
+buffers and [11:8] for the table. The run takes about 2,600 ``core_clk``
+cycles, set by the sort buffers' 256 words. March C- leaves patterns in the staging and sort buffers,
+so the host must assert ``core_rst_n`` before the block takes records again.
+
 Scan
 ----
 
@@ -174,10 +202,11 @@ mode get an OpenROAD session of their own.
      - gate netlist
      - ``write_verilog`` without fill, tap and end cells, the same file as
        ``6_final.v``
-   * - ``shofar_smd_CORNER.lib``
-     - timing model of func, at ``slow``, ``typical`` and ``fast``
-     - ``write_timing_model``, one session for each corner, on that session's
-       own extraction
+   * - ``shofar_smd_MODE_CORNER.lib``
+     - timing model of ``func``, ``shift`` and ``capture``, each at ``slow``,
+       ``typical`` and ``fast``
+     - ``write_timing_model``, one session for each mode and corner, on that
+       corner's SPEF
    * - ``shofar_smd_CORNER.spef``
      - parasitics, one file a corner
      - ``extract_parasitics`` with the kit's ``rcx_patterns.rules``
@@ -209,8 +238,8 @@ single corner loaded. With several corners loaded, ``write_timing_model`` has
 been seen to give every model the slow corner's clock-to-output, and the fast
 model would then hide hold misses at the top.
 
-The model session reads ``func.sdc`` with ``set_driving_cell`` replaced by
-an empty procedure, because ``write_timing_model`` counts the driving cell of
+Each model session reads its mode's SDC with ``set_driving_cell`` replaced
+by an empty procedure, because ``write_timing_model`` counts the driving cell of
 every input, the clock ports included, into the arcs. A slow model written on
 the same database with the ``BUFx4`` drivers kept had every clock-to-output
 9.6 to 19.0 ps longer, which would make hold at the top's receiving
@@ -219,30 +248,58 @@ derate. On a four-cell netlist the model came out the same with and without
 the 5% derates, so the top derates the block's arcs as it derates its own
 cells.
 
-Each model times the func mode. bist reads the same constraints, and shift
-and capture have no model, so the top times the test modes flat, from the
-netlist, the SPEF and the SDC. The models list VDD and VSS as plain input
-pins without arcs, since ``write_timing_model`` writes no ``pg_pin`` groups,
-and the cell's ``area`` attribute has no closing semicolon. OpenROAD reads
-the LEF and the three models back without a warning.
+There are models for func, shift and capture, named
+``shofar_smd_MODE_CORNER.lib`` with the library of the same name and the cell
+``shofar_smd``. bist reads the functional constraints unchanged, so the func
+models serve it too. The func models refer their arcs to ``core_clk`` and
+``ring_clk``, and the shift and capture models to ``test_clk`` alone. The
+models list VDD and VSS as plain input pins without arcs, since
+``write_timing_model`` writes no ``pg_pin`` groups, and the cell's ``area``
+attribute has no closing semicolon. OpenROAD reads the LEF and the three
+models of any one mode back without a warning.
+
+Two things about the test-mode models need care at the top:
+
+* The model sessions read the SDC as every flow session does, which drops
+  the case analysis on ``scan_enable`` and ``test_mode``. Shift and capture
+  therefore come out as the same model, which times both states of
+  ``scan_enable``. The functional inputs keep their setup and hold arcs in
+  shift, where only the scan path captures, so the shift model is
+  pessimistic there. With the cases kept, OpenROAD stopped the clock at the
+  gated clocks and the shift model had 1,767 arcs instead of 3,043, none of
+  them on ``scan_in`` or ``scan_out``.
+* In shift and capture the ring ports are timed against ``ring_test_clk``, a
+  generated clock on the ring clock mux output. A Liberty arc can only
+  refer to a clock port, so the ring ports had no arcs in those models. The
+  model session deletes that clock, which divides by one, and ``test_clk``
+  then reaches the ring registers through the mux and the ring tree. The
+  arcs of ``ring_in_*``, ``ring_out_*``, ``ring_node_id`` and ``ring_rst_n``
+  therefore count from ``test_clk`` at the block's pin.
 
 The arcs are referred to the block's clock pins, so they include the tree
-inside the block. For example (first index of each table, rising data):
+inside the block. For example, on the third pass's database (first index of
+each table, rising data):
 
-================================================  =======  =======  =======
-arc (ps)                                          slow     typical  fast
-================================================  =======  =======  =======
-``core_clk`` tree, shortest and longest           371-627  274-468  219-379
-``core_clk`` to ``sorted_out_tvalid``             860.8    631.5    500.7
-``record_in_tdata[0]`` setup to ``core_clk``      -194.3   -166.1   -146.1
-``record_in_tdata[0]`` hold to ``core_clk``       311.5    247.9    209.5
-``ring_clk`` to ``ring_out_valid``                298.6    208.8    157.9
-================================================  =======  =======  =======
+==========  ================================================  =======  =======  =======
+model       arc (ps)                                          slow     typical  fast
+==========  ================================================  =======  =======  =======
+func        ``core_clk`` tree, shortest and longest           483-576  358-430  286-348
+func        ``core_clk`` to ``sorted_out_tvalid``             905.1    664.9    526.7
+func        ``record_in_tdata[0]`` setup to ``core_clk``      -264.0   -213.9   -186.6
+func        ``record_in_tdata[0]`` hold to ``core_clk``       353.3    275.8    231.0
+func        ``ring_clk`` to ``ring_out_valid``                290.2    204.8    156.2
+shift       ``test_clk`` tree, shortest and longest           535-660  392-466  311-374
+shift       ``test_clk`` to ``scan_out[0]``                   858.2    615.1    477.3
+shift       ``scan_in[0]`` setup to ``test_clk``              -288.0   -233.5   -196.6
+shift       ``scan_in[0]`` hold to ``test_clk``               343.9    270.7    227.5
+shift       ``test_clk`` to ``ring_out_valid``                771.1    541.2    413.5
+==========  ================================================  =======  =======  =======
 
 At slow, data on ``record_in_tdata[0]`` is still caught by a ``core_clk``
-edge if it arrives up to 194 ps after that edge reaches the pin, and it must
-stay stable until 311.5 ps after the edge, because the capturing register
-sees the edge only after the tree.
+edge if it arrives up to 264 ps after that edge reaches the pin, and it must
+stay stable until 353.3 ps after the edge, because the capturing register
+sees the edge only after the tree. The capture models give the same figures
+as the shift models.
 
 Parasitics and constraints
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -289,61 +346,78 @@ view that it can't parse:
 * a LEF whose macro size differs from the die, whose signal pins or their
   directions differ from the netlist's ports, or that has no supply pin,
 * a Liberty without pins or arcs, whose library is not
-  ``shofar_smd_CORNER``, or whose pins differ from the netlist's ports (VDD
-  and VSS aside),
-* corners out of order, where every output's clock-to-output (rise and
-  fall, at the smallest load) must be longer at slow than at typical and
-  longer at typical than at fast,
+  ``shofar_smd_MODE_CORNER``, or whose pins differ from the netlist's ports
+  (VDD and VSS aside),
+* corners out of order in any mode, where every output's clock-to-output
+  (rise and fall, at the smallest load) must be longer at slow than at
+  typical and longer at typical than at fast,
+* a mode whose model, at any corner, leaves without arcs a port that the
+  mode's SDC view gives an input or output delay (ports held by case
+  analysis and outputs tied to a constant aside), or refers its arcs to
+  clocks other than the clock ports of that SDC view,
 * a SPEF of another design, or whose ports and nets differ from the
   netlist's (a port that the netlist drives through an ``assign`` counts as
   its driver's net), or SPEF files that are not one extraction,
 * a mode without its SDC, or an SDC for another design or without a clock,
 * a manifest that leaves out a view or whose hash no longer matches it.
 
-We ran ``make views THREADS=2`` with ``FLOW_DIR`` set to a scratch folder
-that links the final database, GDS, netlist and DEF of ``build/flow``. That
-database is the first whole pass (RTL 4942da7, flow 49a1623, finished from
-``5_route``), and the views were written from the working tree on b9fa6a4.
-The run took about 11 minutes, and its models and SDC files came out byte for
-byte as those in ``build/flow/views``. ``make check-views`` passed on it:
+We ran ``make -j2 views THREADS=2`` on a copy of the third pass's flow
+folder (RTL 4942da7, flow 51a24dd, swap ECO of e4136b1, finished from
+``5_eco``), with ``-o`` on its final database, DEF, netlist and GDS so that no
+flow stage ran again. The views were written from the working tree on
+0b44f66, in 17 sessions and 13 minutes. Each func model came out byte for
+byte as the third pass's model of its corner, and each capture model as the
+shift model of its corner, apart from the library name. ``make check-views``
+passed on it:
 
 ==================  ==========================================================
 view                result
 ==================  ==========================================================
-files               13 views, all in the manifest with matching hashes
+files               19 views, all in the manifest with matching hashes
 LEF                 319.68 x 162.00 um, 2,054 signal pins, as the netlist
-Liberty             2,056 pins (2,054 ports, VDD, VSS) and 3,046 arcs a corner
-corner order        2,054 clock-to-output values, all in order; the closest is
-                    ``ring_out_data[30]`` fall, 291.0, 205.3 and 156.1 ps
-SPEF                94,381 nets in each, the netlist's exactly, one extraction
+Liberty             2,056 pins (2,054 ports, VDD, VSS) in every model, 3,046
+                    arcs in func and 3,043 in shift and capture
+corner order        2,054 clock-to-output values in each mode, all in order;
+                    the closest is ``ring_out_data[28]`` fall in func (286.3,
+                    203.2 and 155.4 ps) and ``stage_out_tdata[217]`` fall in
+                    shift and capture (719.6, 527.6 and 419.4 ps)
+arcs                every port timed by the mode's SDC has arcs: 2,032 in
+                    func, to ``core_clk`` and ``ring_clk``, and 2,033 in
+                    shift and capture, to ``test_clk``
+SPEF                95,896 nets in each, the netlist's exactly, one extraction
 SDC                 all four modes, two clocks in func and bist, one in shift
                     and capture
 ==================  ==========================================================
 
-To see it fail, link the views into another scratch folder, copy
-``shofar_smd_fast.lib`` over ``shofar_smd_slow.lib`` and run
-``make check-views FLOW_DIR=...`` there, with ``6_final.def`` linked too. It
-then reports three problems and exits non-zero::
+To see it fail, we linked the views and ``6_final.def`` into another scratch
+folder, removed ``shofar_smd_capture_fast.lib``, renamed the library in
+``shofar_smd_shift_typical.lib`` to ``shofar_smd_shift_slow``, and put in as
+``shofar_smd_shift_slow.lib`` a shift model written with ``ring_test_clk``
+kept. ``make check-views FLOW_DIR=...`` then reported seven problems and
+exited non-zero::
 
-  FAIL shofar_smd_slow.lib: library is shofar_smd_fast, not shofar_smd_slow
-  FAIL Liberty: 2054 of 2054 clock-to-output values are not ordered by corner, such as
-    bucket_in_tready cell_rise (slow 471.2, typical 599.7, fast 471.2 ps); ...
-  FAIL manifest.txt: shofar_smd_slow.lib has changed since the manifest was written
-  views FAIL: 3 problems in .../views
+  FAIL shofar_smd_capture_fast.lib: missing
+  FAIL shofar_smd_shift_typical.lib: library is shofar_smd_shift_slow, not shofar_smd_shift_typical
+  FAIL Liberty shift: slow has no arc on 70 ports that the shift SDC times: ring_in_data[0],
+    ring_in_data[10], ring_in_data[11], ring_in_data[12], ring_in_data[13] and 65 more
+  FAIL Liberty capture: corner order not judged, a corner is missing or unread
+  FAIL Liberty capture: arcs not judged, a corner is missing or unread
+  FAIL manifest.txt: shofar_smd_shift_slow.lib has changed since the manifest was written
+  FAIL manifest.txt: shofar_smd_shift_typical.lib has changed since the manifest was written
+  views FAIL: 7 problems in .../views
 
-A LEF with a wrong size and a renamed pin, a missing and an empty SDC, and a
-truncated SPEF failed in the same way.
+A truncated and an empty model failed in the same way (``could not be
+read`` and ``empty``), as did a LEF with a wrong size and a renamed pin, a
+missing and an empty SDC, and a truncated SPEF in the earlier set of views.
 
-Not run: no top-level timing has used the models, so how closely they follow
-flat timing at the top is not measured, and the copied GDS was not checked
-again beyond the sign-off of ``6_final.gds``. The database is not signed
-off, and the views carry its open misses, among them the setup miss on the
-``scan_enable`` fan-out and the hold misses at FF and in the test modes.
+Not run: no top-level timing has used the models of any mode, so how
+closely they follow flat timing at the top is not measured, and the copied
+GDS was not checked again beyond the sign-off of ``6_final.gds``.
 
-The views of the third pass (RTL 4942da7, flow 51a24dd, swap ECO of
-e4136b1, finished from ``5_eco``) were written by its ``make signoff`` into
-``build/flow/views``, and ``make check-views`` passed on them: 13 views, the
-SPEF files holding all 95,896 nets of the netlist, 2,054 clock-to-output
-values in corner order (the closest ``ring_out_data[28]`` fall, 286.3, 203.2
-and 155.4 ps). That database meets setup and hold in every mode and corner
-at sign-off, and still carries 62 slew violations at SS.
+The views that the third pass's own ``make signoff`` wrote into
+``build/flow/views`` had func models only, and ``make check-views`` of that
+time passed on them: 13 views, the SPEF files holding all 95,896 nets of the
+netlist, 2,054 clock-to-output values in corner order (the closest
+``ring_out_data[28]`` fall, 286.3, 203.2 and 155.4 ps). That database meets
+setup and hold in every mode and corner at sign-off, and still carries 62
+slew violations at SS.

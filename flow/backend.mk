@@ -11,6 +11,7 @@ FILL_CELLS := $(foreach vt,$(patsubst %VT,%,$(FLOW_VT)),FILLER_ASAP7_75t_$(vt) F
 GDS_FILES := $(foreach vt,$(FLOW_VT),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(patsubst %VT,%,$(vt))_220121a.gds)
 VIEW_DIR := $(FLOW_DIR)/views
 VIEW_CORNERS := slow typical fast
+VIEW_MODES := func shift capture
 
 export CTS_INPUT FILL_CELLS GDS_FILES VIEW_DIR
 
@@ -26,7 +27,8 @@ route: $(FLOW_DIR)/5_route.odb
 eco: $(FLOW_DIR)/5_eco.odb
 finish: $(FLOW_DIR)/6_final.odb
 gds: $(FLOW_DIR)/6_final.gds
-views: $(VIEW_DIR)/shofar_smd.lef $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/shofar_smd_$(corner).lib) \
+views: $(VIEW_DIR)/shofar_smd.lef \
+  $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/shofar_smd_$(mode)_$(corner).lib)) \
   $(foreach mode,$(MODES),$(VIEW_DIR)/shofar_smd_$(mode).sdc)
 
 # Clock tree
@@ -117,7 +119,8 @@ $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.def $(FLOW_DIR)/6_final.v $(FLOW_DIR
 # Hand-off views, one session each, from the final database
 VIEW_STAMP := $(call stamp,views,flow/setup.tcl flow/views.tcl $(CONSTRAINTS))
 VIEW_LIST := shofar_smd.gds:GDS:- shofar_smd.lef:LEF:- shofar_smd.v:netlist:- \
-  $(foreach corner,$(VIEW_CORNERS),shofar_smd_$(corner).lib:Liberty:$(corner) shofar_smd_$(corner).spef:SPEF:$(corner)) \
+  $(foreach corner,$(VIEW_CORNERS),shofar_smd_$(corner).spef:SPEF:$(corner)) \
+  $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),shofar_smd_$(mode)_$(corner).lib:Liberty:$(mode)/$(corner))) \
   $(foreach mode,$(MODES),shofar_smd_$(mode).sdc:SDC:$(mode))
 VIEW_FILES := $(foreach entry,$(VIEW_LIST),$(VIEW_DIR)/$(firstword $(subst :, ,$(entry))))
 
@@ -135,14 +138,21 @@ $(VIEW_DIR)/shofar_smd.gds: $(FLOW_DIR)/6_final.gds | $(VIEW_DIR)
 $(VIEW_DIR)/shofar_smd.lef $(VIEW_DIR)/shofar_smd.v &: $(FLOW_DIR)/6_final.odb $(VIEW_STAMP) | $(VIEW_DIR) $(FLOW_DIR)/logs
 	VIEW=abstract $(OPENROAD) flow/views.tcl $(call log,views_abstract)
 
-$(VIEW_DIR)/shofar_smd_slow.lib $(VIEW_DIR)/shofar_smd_slow.spef &: $(FLOW_DIR)/6_final.odb $(VIEW_STAMP) | $(VIEW_DIR) $(FLOW_DIR)/logs
-	VIEW=slow $(OPENROAD) flow/views.tcl $(call log,views_slow)
+# Parasitics, one extraction a corner
+$(VIEW_DIR)/shofar_smd_%.spef: $(FLOW_DIR)/6_final.odb $(VIEW_STAMP) | $(VIEW_DIR) $(FLOW_DIR)/logs
+	VIEW=spef CORNER=$* $(OPENROAD) flow/views.tcl $(call log,views_spef_$*)
 
-$(VIEW_DIR)/shofar_smd_typical.lib $(VIEW_DIR)/shofar_smd_typical.spef &: $(FLOW_DIR)/6_final.odb $(VIEW_STAMP) | $(VIEW_DIR) $(FLOW_DIR)/logs
-	VIEW=typical SLOW_LIBS="$(TYPICAL_LIBS)" $(OPENROAD) flow/views.tcl $(call log,views_typical)
+# Timing models, one session for each mode and corner, on that corner's SPEF.
+# Only the corner's own libraries are loaded, because with several corners
+# write_timing_model gives the fast model the slow clock-to-output.
+$(VIEW_DIR)/shofar_smd_%_slow.lib: $(VIEW_DIR)/shofar_smd_slow.spef $(FLOW_DIR)/6_final.odb $(VIEW_STAMP) | $(FLOW_DIR)/logs
+	VIEW=liberty MODE=$* CORNER=slow $(OPENROAD) flow/views.tcl $(call log,views_$*_slow)
 
-$(VIEW_DIR)/shofar_smd_fast.lib $(VIEW_DIR)/shofar_smd_fast.spef &: $(FLOW_DIR)/6_final.odb $(VIEW_STAMP) | $(VIEW_DIR) $(FLOW_DIR)/logs
-	VIEW=fast SLOW_LIBS="$(FAST_LIBS)" $(OPENROAD) flow/views.tcl $(call log,views_fast)
+$(VIEW_DIR)/shofar_smd_%_typical.lib: $(VIEW_DIR)/shofar_smd_typical.spef $(FLOW_DIR)/6_final.odb $(VIEW_STAMP) | $(FLOW_DIR)/logs
+	VIEW=liberty MODE=$* CORNER=typical SLOW_LIBS="$(TYPICAL_LIBS)" $(OPENROAD) flow/views.tcl $(call log,views_$*_typical)
+
+$(VIEW_DIR)/shofar_smd_%_fast.lib: $(VIEW_DIR)/shofar_smd_fast.spef $(FLOW_DIR)/6_final.odb $(VIEW_STAMP) | $(FLOW_DIR)/logs
+	VIEW=liberty MODE=$* CORNER=fast SLOW_LIBS="$(FAST_LIBS)" $(OPENROAD) flow/views.tcl $(call log,views_$*_fast)
 
 $(VIEW_DIR)/shofar_smd_%.sdc: $(VIEW_DIR)/shofar_smd_slow.spef $(VIEW_STAMP)
 	VIEW=sdc MODE=$* $(OPENROAD) flow/views.tcl $(call log,views_sdc_$*)
@@ -155,15 +165,20 @@ $(VIEW_DIR)/manifest.txt: $(VIEW_FILES)
 	  echo "run         $(VIEW_RUN)"; \
 	  echo "database    $(abspath $(FLOW_DIR))/6_final.odb, sha256 $$(sha256sum < $(FLOW_DIR)/6_final.odb | cut -c1-16)"; \
 	  echo; \
-	  printf '%-24s  %-8s  %-14s  %s\n' file view "corner or mode" "sha256, first 16"; \
+	  printf '%-32s  %-8s  %-16s  %s\n' file view "mode or corner" "sha256, first 16"; \
 	  for entry in $(VIEW_LIST); do \
 	    IFS=: read -r file view use <<< "$$entry"; \
-	    printf '%-24s  %-8s  %-14s  %s\n' $$file $$view $$use "$$(sha256sum < $(VIEW_DIR)/$$file | cut -c1-16)"; \
+	    printf '%-32s  %-8s  %-16s  %s\n' $$file $$view $$use "$$(sha256sum < $(VIEW_DIR)/$$file | cut -c1-16)"; \
 	  done; \
 	  echo; \
 	  echo "The corners slow, typical and fast are the kit's SS, TT and FF libraries."; \
-	  echo "Each Liberty is the func mode's timing model, written in a session with its"; \
-	  echo "own corner loaded alone, from func.sdc with set_driving_cell left out."; \
+	  echo "shofar_smd_MODE_CORNER.lib is the timing model of one mode ($(VIEW_MODES))"; \
+	  echo "at one corner, written in a session with that corner loaded alone, from"; \
+	  echo "the mode's SDC with set_driving_cell left out. bist reads the func"; \
+	  echo "constraints unchanged, so the func models serve it."; \
+	  echo "shift and capture are read as the flow reads them, with scan_enable and"; \
+	  echo "test_mode free, so their models are the same. Their ring arcs count from"; \
+	  echo "test_clk, since a Liberty arc can't refer to the ring root's generated clock."; \
 	  echo "The kit has one set of extraction rules, so the three SPEF files are the same"; \
 	  echo "extraction, written once for each corner, and differ only in their date line."; \
 	  echo "The SDC files are the modes as read on the routed block, in ps and fF."; \
@@ -177,7 +192,7 @@ $(VIEW_DIR)/manifest.txt: $(VIEW_FILES)
 .PHONY: check-views
 check-views: | $(FLOW_DIR)/logs
 	scripts/check_views.py $(VIEW_DIR) --def $(FLOW_DIR)/6_final.def --corners $(VIEW_CORNERS) \
-	  --modes $(MODES) $(call log,check_views)
+	  --modes $(MODES) --timing-modes $(VIEW_MODES) $(call log,check_views)
 
 # Sign-off of both power loads and the project's own checks, side by side:
 # each load on six jobs and the checks on three threads. Every step runs,

@@ -1,4 +1,4 @@
-# Hand-off views from the final database, one kind or corner per session
+# Hand-off views from the final database, one kind, mode or corner per session
 source flow/setup.tcl
 read_stage 6_final
 kit_setup
@@ -27,27 +27,42 @@ if {$view eq "abstract"} {
   read_constraints flow/constraints/$::env(MODE).sdc
   write_sdc -no_timestamp $view_dir/${top}_$::env(MODE).sdc
 
-} else {
-  # Parasitics
+} elseif {$view eq "spef"} {
   # The kit has one set of extraction rules, so the corners differ only in
   # their cells.
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-  write_spef $view_dir/${top}_$view.spef
-  read_spef $view_dir/${top}_$view.spef
+  write_spef $view_dir/${top}_$::env(CORNER).spef
 
-  # Timing model
+} else {
+  set mode $::env(MODE)
+  set corner $::env(CORNER)
+  read_spef $view_dir/${top}_$corner.spef
+
   # write_timing_model counts every input's driving cell into the arcs, the
   # clock ports' too. Kept, it made each clock-to-output 10 to 19 ps longer at
   # SS, which would hide that much hold at the top's receiving registers, so
-  # the functional SDC is read with set_driving_cell switched off. Every
-  # loaded corner would also share one clock-to-output, so each corner is
-  # written in a session of its own.
+  # the SDC is read with set_driving_cell switched off.
+  # read_constraints drops the scan_enable and test_mode cases as every flow
+  # session does, so shift and capture give the same model, with scan_enable
+  # timed in both states. Read with its cases kept, the shift model lost
+  # every arc of scan_in and scan_out.
   rename set_driving_cell sdc_set_driving_cell
   proc set_driving_cell {args} {}
   set ::clock_tree_built 1
-  read_constraints flow/constraints/func.sdc
+  read_constraints flow/constraints/$mode.sdc
   rename set_driving_cell {}
   rename sdc_set_driving_cell set_driving_cell
-  write_timing_model -library_name ${top}_$view -cell_name $top $view_dir/${top}_$view.lib
+
+  # Liberty refers every arc to a clock port, and in shift and capture the
+  # ring ports are timed against ring_test_clk, a generated clock on the ring
+  # mux output, so they came out without arcs. That clock divides by one, so
+  # it is deleted here and test_clk reaches the ring registers through the
+  # mux and the ring tree instead.
+  foreach clock [all_clocks] {
+    if {[get_name $clock] eq "ring_test_clk"} {
+      delete_generated_clock $clock
+    }
+  }
+  write_timing_model -library_name ${top}_${mode}_$corner -cell_name $top $view_dir/${top}_${mode}_$corner.lib
 }

@@ -12,7 +12,14 @@ LIBERTY_TOKEN = re.compile(r'"(?:[^"\\]|\\.)*"|[{}();:,]|[^\s{}();:,"]+')
 PORT_DECLARATION = re.compile(r'\s*(input|output|inout)\s+(?:\[(\d+):(\d+)\]\s+)?(\\\S+\s|[^\s;]+)\s*;')
 WIRE_DECLARATION = re.compile(r'\s*wire\s+(?:\[(\d+):(\d+)\]\s+)?(\\\S+\s|[^\s;]+)\s*;')
 ASSIGNMENT = re.compile(r'\s*assign\s+(\\\S+\s|[^\s=]+)\s*=')
+ALIAS = re.compile(r'\s*assign\s+(\\\S+\s|[^\s=]+)\s*=\s*(\\\S+\s|[^\s;]+)\s*;')
+TIE_CELL = re.compile(r'\s*TIE(?:HI|LO)\w*\s+\S+\s*\(\s*\.[HL]\s*\((\\\S+\s|[^\s)]+)\s*\)\s*\)\s*;')
+SDC_CLOCK = re.compile(r'^create_clock\b.*\[get_ports \{([^}]*)\}\]\s*$', re.M)
+SDC_PORT_DELAY = re.compile(r'^set_(?:input|output)_delay\b.*\[get_ports \{([^}]*)\}\]\s*$', re.M)
+SDC_CASE = re.compile(r'^set_case_analysis\s+\S+\s+\[get_ports \{([^}]*)\}\]\s*$', re.M)
 CLOCK_TO_OUTPUT = ('rising_edge', 'falling_edge')
+CHECKS = ('setup_rising', 'setup_falling', 'hold_rising', 'hold_falling',
+          'recovery_rising', 'recovery_falling', 'removal_rising', 'removal_falling')
 
 
 class Problems(list):
@@ -52,6 +59,8 @@ def read_netlist(path, top):
     ports = {}
     wires = set()
     aliased = set()
+    sources = {}
+    constants = set()
     inside = False
     with open(path) as stream:
         for line in stream:
@@ -69,6 +78,13 @@ def read_netlist(path, top):
             if match:
                 wires.update(bits(plain_name(match.group(3)), match.group(1), match.group(2)))
                 continue
+            match = TIE_CELL.match(line)
+            if match:
+                constants.add(plain_name(match.group(1)))
+                continue
+            match = ALIAS.match(line)
+            if match:
+                sources[plain_name(match.group(1))] = plain_name(match.group(2))
             match = ASSIGNMENT.match(line)
             if match:
                 aliased.add(plain_name(match.group(1)))
@@ -76,7 +92,9 @@ def read_netlist(path, top):
         raise ValueError(f'no module {top}')
     # A port driven through an assign has no net of its own, the driver's net carries it.
     nets = wires | (set(ports) - aliased)
-    return ports, nets
+    tied = {port for port in ports if port in constants or sources.get(port) in constants
+            or re.fullmatch(r"\d*'[bh][01]", sources.get(port, ''))}
+    return ports, nets, tied
 
 
 # DEF die, in um
@@ -309,12 +327,12 @@ def check_lef(path, top, die, ports, problems):
     return {name for name, pin in pins.items() if pin['USE'] in ('POWER', 'GROUND')}
 
 
-def check_liberty(path, top, corner, ports, supplies, problems):
+def check_liberty(path, top, library_name, ports, supplies, problems):
     before = len(problems)
     library = read_liberty(path)
     name = library.arguments[0] if library.arguments else ''
-    if name != f'{top}_{corner}':
-        problems.add(path.name, f'library is {name}, not {top}_{corner}')
+    if name != library_name:
+        problems.add(path.name, f'library is {name}, not {library_name}')
     cells = [cell for cell in library.children('cell') if cell.arguments[:1] == [top]]
     if not cells:
         problems.add(path.name, f'has no cell {top}')
@@ -337,13 +355,14 @@ def check_liberty(path, top, corner, ports, supplies, problems):
     return pins
 
 
-def check_corner_order(corners, libraries, problems):
+def check_corner_order(mode, corners, libraries, problems):
     # Corners are given slowest first, so every value must fall along the list.
+    view = f'Liberty {mode}'
     if len(corners) < 2:
-        problems.add('Liberty', 'corner order needs two corners or more')
+        problems.add(view, 'corner order needs two corners or more')
         return
     if any(libraries.get(corner) is None for corner in corners):
-        problems.add('Liberty', 'corner order not judged, a corner is missing or unread')
+        problems.add(view, 'corner order not judged, a corner is missing or unread')
         return
     slowest = libraries[corners[0]]
     compared = 0
@@ -355,7 +374,7 @@ def check_corner_order(corners, libraries, problems):
         per_corner = [arcs(libraries[corner].get(name, Group('pin', [])), CLOCK_TO_OUTPUT) for corner in corners]
         for key in per_corner[0]:
             if not all(key in found for found in per_corner):
-                problems.add('Liberty', f'{name} has its {key[1]} arc from {key[0]} in some corners only')
+                problems.add(view, f'{name} has its {key[1]} arc from {key[0]} in some corners only')
                 continue
             for table in ('cell_rise', 'cell_fall'):
                 values = [first_value(found[key], table) for found in per_corner]
@@ -369,15 +388,15 @@ def check_corner_order(corners, libraries, problems):
                 if closest is None or gap < closest[0]:
                     closest = (gap, name, table, values)
     if not compared:
-        problems.add('Liberty', 'no clock-to-output arc found in every corner, so the corner order is undecided')
+        problems.add(view, 'no clock-to-output arc found in every corner, so the corner order is undecided')
         return
     if unordered:
-        problems.add('Liberty', f'{len(unordered)} of {compared} clock-to-output values are not ordered by corner, '
-                                f'such as {"; ".join(unordered[:3])}')
+        problems.add(view, f'{len(unordered)} of {compared} clock-to-output values are not ordered by corner, '
+                           f'such as {"; ".join(unordered[:3])}')
         return
     _, name, table, values = closest
     text = ', '.join(f'{corner} {value:.1f}' for corner, value in zip(corners, values))
-    print(f'ok   corner order: {compared} clock-to-output values; closest {name} {table}: {text} ps')
+    print(f'ok   {mode} corner order: {compared} clock-to-output values; closest {name} {table}: {text} ps')
     # One input's setup for the record, which need not fall with the corner
     for name, pin in sorted(slowest.items()):
         setup = [arcs(libraries[corner].get(name, Group('pin', [])), ('setup_rising',)) for corner in corners]
@@ -389,6 +408,52 @@ def check_corner_order(corners, libraries, problems):
                 text = ', '.join(f'{corner} {value:.1f}' for corner, value in zip(corners, values))
                 print(f'     setup of {name} to {key[0]}: {text} ps')
                 break
+
+
+def read_sdc_ports(path):
+    text = path.read_text()
+
+    def named(pattern):
+        return {plain_name(name) for group in pattern.findall(text) for name in group.split()}
+
+    return named(SDC_CLOCK), named(SDC_PORT_DELAY), named(SDC_CASE)
+
+
+def check_mode_arcs(mode, corners, libraries, sdc, tied, problems):
+    # Every port that the mode's SDC times needs an arc, to a clock port of that mode.
+    view = f'Liberty {mode}'
+    if sdc is None:
+        problems.add(view, f'arcs not judged, the {mode} SDC view is missing or unread')
+        return
+    if tied is None:
+        problems.add(view, 'arcs not judged, the netlist is missing or unread')
+        return
+    if any(libraries.get(corner) is None for corner in corners):
+        problems.add(view, 'arcs not judged, a corner is missing or unread')
+        return
+    clocks, timed, held = sdc
+    if not clocks:
+        problems.add(view, f'arcs not judged, the {mode} SDC view creates no clock on a port')
+        return
+    required = timed - held - tied - clocks
+    before = len(problems)
+    for corner in corners:
+        related = set()
+        bare = set()
+        for name, pin in libraries[corner].items():
+            timings = pin.children('timing')
+            related.update(timing.attributes.get('related_pin') for timing in timings
+                           if timing.attributes.get('timing_type') in CLOCK_TO_OUTPUT + CHECKS)
+            if not timings and name in required:
+                bare.add(name)
+        if related != clocks:
+            problems.add(view, f'{corner} arcs refer to {listed(related) or "no clock"}, '
+                               f'but the {mode} clocks are {listed(clocks)}')
+        if bare:
+            problems.add(view, f'{corner} has no arc on {len(bare)} ports that the {mode} SDC times: {listed(bare)}')
+    if len(problems) == before:
+        print(f'ok   {mode} arcs: every one of the {len(required)} ports timed in {mode} has arcs at every corner, '
+              f'to {listed(clocks)}')
 
 
 def check_spef(path, top, ports, nets, problems):
@@ -449,14 +514,16 @@ def main():
     parser.add_argument('--def', dest='def_file', type=Path, required=True, help='DEF of the final database')
     parser.add_argument('--top', default='shofar_smd')
     parser.add_argument('--corners', nargs='+', default=['slow', 'typical', 'fast'], help='slowest first')
-    parser.add_argument('--modes', nargs='+', default=['func', 'bist', 'shift', 'capture'])
+    parser.add_argument('--modes', nargs='+', default=['func', 'bist', 'shift', 'capture'], help='modes with an SDC')
+    parser.add_argument('--timing-modes', nargs='+', default=['func', 'shift', 'capture'], help='modes with a Liberty')
     options = parser.parse_args()
     top = options.top
     problems = Problems()
 
     # Presence
     expected = [f'{top}.gds', f'{top}.lef', f'{top}.v']
-    expected += [f'{top}_{corner}.{kind}' for corner in options.corners for kind in ('lib', 'spef')]
+    expected += [f'{top}_{corner}.spef' for corner in options.corners]
+    expected += [f'{top}_{mode}_{corner}.lib' for mode in options.timing_modes for corner in options.corners]
     expected += [f'{top}_{mode}.sdc' for mode in options.modes]
     present = check_files(options.view_dir, expected + ['manifest.txt'], problems)
 
@@ -470,10 +537,10 @@ def main():
             return None
 
     # Netlist and die, the references for the rest
-    ports = nets = die = None
+    ports = nets = tied = die = None
     netlist = guarded(f'{top}.v', read_netlist, top)
     if netlist:
-        ports, nets = netlist
+        ports, nets, tied = netlist
         if not ports:
             problems.add(f'{top}.v', f'module {top} has no ports')
         else:
@@ -487,10 +554,14 @@ def main():
     guarded(f'{top}.gds', check_gds, top, problems)
     supplies = guarded(f'{top}.lef', check_lef, top, die, ports, problems) or set()
 
-    # Timing models
-    libraries = {corner: guarded(f'{top}_{corner}.lib', check_liberty, top, corner, ports, supplies, problems)
-                 for corner in options.corners}
-    check_corner_order(options.corners, libraries, problems)
+    # Timing models, by mode
+    for mode in options.timing_modes:
+        libraries = {corner: guarded(f'{top}_{mode}_{corner}.lib', check_liberty, top, f'{top}_{mode}_{corner}',
+                                     ports, supplies, problems)
+                     for corner in options.corners}
+        check_corner_order(mode, options.corners, libraries, problems)
+        sdc = guarded(f'{top}_{mode}.sdc', read_sdc_ports) if mode in options.modes else None
+        check_mode_arcs(mode, options.corners, libraries, sdc, tied, problems)
 
     # Parasitics
     digests = {corner: guarded(f'{top}_{corner}.spef', check_spef, top, ports, nets, problems)

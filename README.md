@@ -60,7 +60,7 @@ under it, and those rows are gone. What stays open:
 | no unknown captured bit | own four-state capture run | 19,315 bits, none unknown | same | met |
 | skew and insertion | own clock figures | core_clk 350.5 / 424.4 / 524.4 ps at SS, a flop 100.0 ps off the mean (bar 50); test_clk 100.0 ps (bar 125) | same | open |
 | utilization | reported | 55.05% of the core | same | -- |
-| hand-off views | GDS, LEF, Liberty and SPEF per corner, netlist, SDC per mode | built by `make views`; `make check-views` passes (13 views) | third-pass final database | met |
+| hand-off views | GDS, LEF, netlist, SPEF per corner, Liberty per mode (func, shift, capture) and corner, SDC per mode | built by `make views` on a copy of the third pass; `make check-views` passes (19 views) | third-pass final database | met |
 
 Figures that rest on the fakeram views (SRAM timing and power) are estimates.
 
