@@ -1,0 +1,95 @@
+Closure pass, flow of 87c4299
+=============================
+
+The third pass (`Closure pass 51a24dd`_) met setup and hold in every mode
+and corner at sign-off and left three misses of its own: the ``rtl`` check,
+62 slew violations, and the project's clock figures. Each had a different
+cause. Two were in the flow and one in the project's own timing setup. The
+fourth pass rebuilds the frozen RTL (4942da7) from synthesis with these fixes
+(``make views THREADS=8`` in ``build/flow``, detailed route at 14 threads).
+
+The rtl check
+-------------
+
+Sign-off's ``rtl`` check reported::
+
+  registers  50 of 19953 registers' next states differ from the RTL:
+             index_data[0], index_data[10], ... and 45 more
+
+all in the duplicate marker's output FIFO (``fifo_has_index[0..7]``,
+``fifo_has_end[0..7]``, ``beat_then_end``, ``index_data``, ``index_last``),
+while equivalence with the synthesised netlist, the bench and gate
+simulation passed. Synthesis read the RTL with ``--no-implicit-memories``,
+which turns an unpacked array into one packed vector with element 0 in the
+top bits. The flop that Yosys then named ``fifo_has_index[0]`` held element
+7. A one-step SAT run on the duplicate marker alone showed it: with
+``fifo_write = 0`` and a push, the flattened read set bit 7, while the
+memory read that sign-off uses wrote word 0. Sign-off matched each flop to
+the word of the same name and found different next states. Wider arrays
+(``fifo_index``, ``fill_pointer``) were named bit by bit, which did not
+collide with a word name, and were matched by function.
+
+The first fix (a4ffffa) read the arrays as memories in synthesis too, and
+``memory_map`` named each word after its index (``fifo_index[3][17]``). A
+floorplan of that netlist passed ``signoff run --only rtl`` (6 of 6 items,
+204 s). It also changed the logic that ABC was given, and the staging
+output path got worse. From ``stage_out_tready`` to the ``stage_out_tdata``
+registers the third pass's netlist has two gates (``OA21x2``, ``OAI21x1``)
+and this one five. That whole pass was stopped during the global route's
+repair:
+
+==========================  ======================  ======================
+func at SS                  third pass (51a24dd)    memories (a9206cb)
+==========================  ======================  ======================
+placement WNS / TNS         -33.4 ps / -2.6 ns      -66.1 ps / -13.4 ns
+tree, after mode passes     -20.0 ps / -0.8 ns      -36.6 ps / -6.6 ns
+global route, before repair -68.4 ps                -136.8 ps
+global route, repair        -10.5 ps (1 endpoint)   -62.4 ps (769 endpoints),
+                                                    stuck for 600 iterations
+==========================  ======================  ======================
+
+Synthesis therefore reads the arrays as registers again, as the third pass
+did, and only names change. A first reading with memories lists the
+one-bit memories (``u_duplicate_mark.fifo_has_index`` and ``fifo_has_end``,
+eight words each), and the flop of packed bit ``i`` is renamed to address
+``7 - i`` at the end of synthesis. Wider arrays keep their bit names, which
+don't collide with word names. The renamed netlist has the same cells of
+every type as the third pass's.
+
+Clock figures
+-------------
+
+The own clock figures read a ``core_clk`` flop 100.0 ps off the mean on the
+third pass's final database, with a mean insertion of 424.4 ps. The same
+database timed with sign-off's SS SPEF read 560.6 ps. ``timing_setup.tcl``
+ran ``extract_parasitics`` and never wrote and read the SPEF, so the timer
+saw pin loads only. With the wires read back, the figures on that database
+are:
+
+=============  ======  ======================  =====  ========  ====
+clock          mode    insertion min/mean/max  skew   off mean  bar
+=============  ======  ======================  =====  ========  ====
+core_clk       func    532.3 / 560.6 / 587.4   55.1   28.3      50
+ring_clk       func    173.2 / 176.7 / 179.7   6.5    3.5       500
+test_clk       shift   568.4 / 596.6 / 623.5   55.1   28.3      125
+ring_test_clk  shift   640.5 / 644.0 / 647.1   6.5    3.5       125
+=============  ======  ======================  =====  ========  ====
+
+The merge timing check used the same setup. With the wires its worst compare
+slack on the third pass is +14.5 ps, against +100.7 ps before, and it still
+passes. The setup now fails when a driver with a load has no parasitics. It
+was seen to fail on the tree's 621 dummy loads (``clkload*``), whose nets
+have no load and no wires, before those were told apart.
+
+Slew
+----
+
+The worst of the 62 slew violations at SS was 508.8 ps at ``_130649_/A``.
+Its net ``_028736_`` is driven by a synthesis ``BUFx2_ASAP7_75t_SL`` and
+has 10 loads spread over 164 x 54 um, with 50.1 fF of extracted wire. The
+violations are the same pins at every corner (69 at FF), so the wire's RC
+sets them rather than the driver. Repair at global route had passed every
+slew on its estimate. It now works to 70% of the slew limit and 80% of the
+capacitance limit (``repair_design -slew_margin 30 -cap_margin 20``).
+
+.. _Closure pass 51a24dd: closure_51a24dd.rst
