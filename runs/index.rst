@@ -45,6 +45,9 @@ global route, 51a24dd           GRT         -10.5       -10.5         +6.8      
 detailed route, 51a24dd         DRT         --          --            --         0         0      --                `Closure pass 51a24dd`_
 swap ECO, e4136b1               ECO         +3.6 [5]    0 [5]         +7.0 [5]   --        --     --                `Closure pass 51a24dd`_
 sign-off, e4136b1               final       met [6]     0             met [6]    --        0      --                `Closure pass 51a24dd`_
+placement, a9206cb              placement   -66.1       -13,404       +11.4      --        --     --                `Closure pass 87c4299`_
+mode passes, a9206cb            CTS         -36.6       -6,606        +10.0      --        --     --                `Closure pass 87c4299`_
+global route, a9206cb [7]       GRT         -62.4       -3,356        --         0         --     --                `Closure pass 87c4299`_
 ==============================  ==========  ==========  ============  =========  ========  =====  ================  ======================
 
 .. _First synthesis: first_synthesis.rst
@@ -59,6 +62,7 @@ sign-off, e4136b1               final       met [6]     0             met [6]   
 .. _Closure pass dee010a: closure_dee010a.rst
 .. _ECO stage: eco_stage.rst
 .. _Closure pass 51a24dd: closure_51a24dd.rst
+.. _Closure pass 87c4299: closure_87c4299.rst
 
 [1] before the tree stage's repair; the ECO of 2fef320 failed on its own SPEF (STA-1670).
 [2] placement parasitics on the routed database.
@@ -66,6 +70,7 @@ sign-off, e4136b1               final       met [6]     0             met [6]   
 [4] after repair on extracted parasitics, with estimates for the new nets; the detailed route that must follow was stopped, not incremental.
 [5] extracted, read in a session of its own after the swaps; hold is the worst of func at FF.
 [6] sign-off's slack check in every mode at SS, TT and FF; its only failure was a pending row with nothing left under it.
+[7] synthesis with the arrays read as memories; stopped during the repair, which had been stuck at this figure for 600 iterations.
 
 Records that belong to no single row: `scan_enable held low`_ (the case in
 func, its path reports and the buffer tree) and `Worst paths dee010a`_ (each

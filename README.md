@@ -10,28 +10,28 @@ copies, one per channel.
 
 ![routed block, third pass (flow 51a24dd, ECO e4136b1)](runs/5_route_51a24dd.png)
 
-The block is **not signed off**. The frozen RTL (4942da7) was built again
-from synthesis with the committed flow (runs, closure pass 51a24dd): global
-route without overflow, a clean detailed route, and an ECO that repairs by
-threshold-voltage swaps alone, since this router reroutes the whole block
-for any ECO that needs new wires. `make signoff` on that database (started
-at e4136b1 with the side-by-side sign-off rule committed next, in 51436ec) gave
-SIGNOFF FAIL for both loads (22 checks passed in each, record in
-`runs/signoff.csv`). Setup and hold are met in every mode and corner (worst
-+3.6 ps and +5.6 ps), and the clocks, crossings, routing and record checks
-pass: each of them failed only because its pending row had nothing left
-under it, and those rows are gone. What stays open:
+The block is **not signed off**. The last whole sign-off is that of the
+third pass (RTL 4942da7, flow 51a24dd, swap ECO e4136b1; `make signoff` at
+51436ec): SIGNOFF FAIL for both loads, 22 checks passed in each, record in
+`runs/signoff.csv`. Setup and hold are met in every mode and corner (worst
++3.6 ps and +5.6 ps), and clocks, crossings, routing, DRC, LVS, equivalence,
+gate simulation and IR drop pass. Two sign-off checks failed, and their
+causes are now found and fixed in the flow (runs, closure pass 87c4299):
 
-- signal slew: 62 pins over 0.32 ns at SS, worst 508.8 ps, on nets of
-  synthesis BUFx2 drivers with ten loads that the repair at global route
-  passed on its estimate;
-- the `rtl` check: 50 registers of the duplicate marker's output FIFO differ
-  from the RTL in its comparison, while equivalence with the synthesised
-  netlist, gate simulation and the bench pass; cause not found;
-- the project's clock figures: a `core_clk` flop 100.0 ps off the mean
-  arrival against 50 ps;
-- the functional IR drop, 2.03%, under the 2.4% limit but over the 2.0%
-  design budget.
+- `rtl`: 50 registers of the duplicate marker's output FIFO differed from
+  the RTL, because synthesis named the flops of two one-bit arrays by packed
+  bit, in reverse of their addresses. 87c4299 renames them by address, and
+  `signoff run --only rtl` passes on a floorplan of the new netlist.
+- signal slew: 62 pins over 0.32 ns at SS, worst 508.8 ps, at the far loads
+  of long synthesis-buffer nets that the repair at global route passed on its
+  estimate. a9206cb repairs there with a 30% slew margin.
+
+The fourth pass, which carries both fixes, had not finished its route at
+this commit, and its sign-off has not run. The project's clock
+figures, open after the third pass, were wrong in the check itself, which
+timed the routed block without its wires; with them the third pass meets
+the bar (4c80a12). The functional IR drop, 2.03%, is under the 2.4% limit
+but over the 2.0% design budget.
 
 `signoff/pending` lists every open item with its figure and cause.
 
@@ -43,22 +43,23 @@ under it, and those rows are gone. What stays open:
 | bench and coverage | every run passes, 90% of lines and branches | 17 of 17 bench items, coverage 3 of 3 | same | met |
 | mutants | 26 of 30, 14 of 20 in control | pass (one survivor, a staging macro's BIST address bit inverted: March C- gives the same result under any fixed reordering of words) | same | met |
 | equivalence, gate simulation | final netlist equal to the synthesised one; every run on the netlists | equiv 6 of 6, gatesim 24 of 24 | same | met |
-| final netlist against the RTL | rtl check | 50 registers of the duplicate marker's output FIFO differ, 3 undecided | same | open |
+| final netlist against the RTL | rtl check | third pass: 50 registers of the duplicate marker's output FIFO differ; a floorplan of the renamed netlist (87c4299) passes 6 of 6 items | third-pass sign-off (e4136b1); runs, closure pass 87c4299 | open, fix awaiting a whole run |
 | crossings | every crossing listed and of its scheme | all pass; the lockup after a synchronizer's first stage is gone | same | met |
 | setup, every mode, SS/TT/FF | slack at least 0 | met, worst +3.6 ps; flow's own reading after the ECO +3.6 ps func at SS | same; runs, closure pass 51a24dd | met |
 | hold, every mode and corner | slack at least 0 | met, worst +5.6 ps; flow's own reading +7.0 ps func at FF, +5.8 ps shift at FF | same | met |
 | port-register skew, clock slew | sign-off clocks check | clocks check passes (33 items) in both loads | same | met |
-| signal slew | at most 0.32 ns | 62 pins over at SS, worst 508.8 ps | same | open |
+| signal slew | at most 0.32 ns | 62 pins over at SS, worst 508.8 ps | third-pass sign-off (e4136b1) | open, fix a9206cb awaiting a whole run |
 | routing, DRC, LVS, antennas | clean | router 0 markers, sign-off routing passes; DRC 0 judged markers on 109 of 544 windows; LVS passes | same | met |
-| IR drop, functional peak | at most 2.4% (design budget 2.0%) | 2.03% VDD (14.2 mV), 1.62% VSS, with the SRAMs' 68 mW added (estimate) | same | met (budget missed) |
+| IR drop, functional peak | at most 2.4% (design budget 2.0%) | 2.03% VDD (14.2 mV), 1.62% VSS, with the SRAMs' 68 mW added (estimate); runs/ir_51a24dd.rst | third-pass sign-off (e4136b1) | met (budget missed) |
 | IR drop, shift peak | at most 2.4% | 0.30% VDD (2.1 mV), 0.23% VSS | same, shift load | met |
 | SLVT share | at most 25% of cells | 1.36% (1,275 of 93,714) | own check, third-pass final netlist | met |
-| merge compare and select | one cycle, no exception | 3 nodes single-cycle, worst compare slack +100.7 ps | same | met |
+| merge compare and select | one cycle, no exception | 3 nodes single-cycle, worst compare slack +14.5 ps with extracted wires | own check on the third pass's database, 4c80a12 | met |
 | 16 chains within 2%, lockups | own scan shift simulation | 16 chains of 1,207 to 1,208 flops, 341 lockups; shift passes (spread 0.08%) | same | met |
 | memory BIST on all 12 SRAMs | own simulation through the ring | passes, and fails as it must with one stuck bit | same | met |
 | no unknown control output after reset | own four-state run | passes on the RTL and the final netlist | same | met |
 | no unknown captured bit | own four-state capture run | 19,315 bits, none unknown | same | met |
-| skew and insertion | own clock figures | core_clk 350.5 / 424.4 / 524.4 ps at SS, a flop 100.0 ps off the mean (bar 50); test_clk 100.0 ps (bar 125) | same | open |
+| skew and insertion | own clock figures | core_clk 532.3 / 560.6 / 587.4 ps at SS, 28.3 ps off the mean (bar 50); test_clk 28.3 ps (bar 125) | own check on the third pass's database, 4c80a12 | met |
+| interface document | ports of the final netlist as in the interface document | 42 ports, 2,054 bits, as documented | own check on the third pass's netlist, 0b44f66 | met |
 | utilization | reported | 55.05% of the core | same | -- |
 | hand-off views | GDS, LEF, netlist, SPEF per corner, Liberty per mode (func, shift, capture) and corner, SDC per mode | built by `make views` on a copy of the third pass; `make check-views` passes (19 views) | third-pass final database | met |
 
@@ -85,4 +86,6 @@ the `signoff` command, which is the project's sign-off.
 make ci          # the test command: bench, mutants, coverage, flow through placement, early sign-off, floorplan check
 make place       # flow through placement in build/flow
 make signoff     # the whole block from a clean checkout, both power loads and the own checks
+make checks      # the project's own checks on build/flow's final netlist and database
+make views       # hand-off views in build/flow/views; make check-views reads them back
 ```
