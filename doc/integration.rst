@@ -112,9 +112,22 @@ clocks are stopped, and reset both domains after leaving test mode, since
 scan leaves the registers in an arbitrary state. In function and memory BIST
 ``test_clk`` may be held low.
 
-The block balances its tree so that the port registers lie within 50 ps of
-the mean ``core_clk`` arrival. The Liberty views carry the insertion delay,
-and the top's tree must allow for it at the clock pins.
+The block balances its tree so that every register lies within 50 ps of
+the mean ``core_clk`` arrival. The top balances its own tree to the clock
+pins against the insertion delay below, which the Liberty views also carry.
+These are the register arrivals of the third pass's routed block (flow
+51a24dd), timed with sign-off's SPEF of each corner:
+
+=============  ======  ======================  ======================  ======================
+clock          sinks   SS min/mean/max (ps)    TT min/mean/max (ps)    FF min/mean/max (ps)
+=============  ======  ======================  ======================  ======================
+``core_clk``   18,947  532.3 / 560.6 / 587.4   390.5 / 412.1 / 435.2   309.6 / 329.2 / 350.4
+``ring_clk``   376     173.2 / 176.7 / 179.7   122.9 / 126.2 / 128.8   94.7 / 97.9 / 100.3
+=============  ======  ======================  ======================  ======================
+
+In shift and capture ``test_clk`` reaches the core registers through the
+clock muxes at 596.6 ps on average at SS, 36 ps after ``core_clk`` does, and
+the ring registers at 644.0 ps.
 
 Resets
 ------
