@@ -231,7 +231,7 @@ on the command line.
 The project's own checks
 ------------------------
 
-``make checks`` runs all seven on the final netlist and database. Each one
+``make checks`` runs all eight on the final netlist and database. Each one
 takes its file from a variable, so that it also runs on an earlier stage,
 for example ``make check-merge CHECK_DB=build/flow/4_cts.odb``. Every check
 ends with a line ``NAME PASS`` or ``NAME FAIL``, exits non-zero on a miss,
@@ -270,6 +270,10 @@ merge timing      ``check-merge``       final database            in each merge 
                                                                   it, and the worst slack is not negative
 clock figures     ``check-clocks``      database with a built     every flop lies within 5% of its clock's
                                         tree                      period of the clock's mean arrival
+interface         ``check-interface``   final netlist             every port of the top module has the
+                                                                  direction and width that the port table of
+                                                                  *Shofar-SMD interface* gives, and no port is
+                                                                  missing from either
 ================  ====================  ========================  =============================================
 
 The scan simulation starts with every flop, latch and SRAM word unknown.
@@ -293,7 +297,10 @@ clock arrival midway between early and late, leaves out clock gates and
 lockup latches, and also prints the utilization, counted as in the
 specification (cells and macros over the core, without taps, fill and
 decap). Both checks use extracted parasitics on a routed database and the
-placement estimate before routing.
+placement estimate before routing. The extraction is written out and read
+back into the timer, and a check fails when a driver with a load has no
+parasitics. Until 4c80a12 it was never read back, so the figures of the
+checks on routed databases before then rest on pin loads alone.
 
 Every check was seen to fail on a bad input:
 
@@ -317,30 +324,35 @@ merge timing        the same with a multicycle path on one node     "not capture
                     ``half_less``                                   1,044 endpoints not timed
 clock figures       placed database                                 "no clock tree"
 clock figures       quick tree without balancing                    ``core_clk`` flop 900 ps off its mean
+clock figures       routed database, parasitics read back with the  "621 drivers have no extracted
+                    tree's dummy loads counted                      parasitics"
+interface           document copies with a width and a direction    2 of 42 ports differ; one port in the
+                    changed, and with a row removed                 netlist only
 ==================  ==============================================  ==========================================
 
 Status
 ------
 
-The checks have run on the final netlist and database of the first whole
-pass of the frozen RTL (flow of 49a1623, ``build/flow``), and the clock
-figures also on the clock-tree database of the second pass
-(``build/flow_v3``, flow of dee010a).
+The checks last ran on the final netlist and database of the third pass
+(RTL 4942da7, flow 51a24dd, swap ECO e4136b1), in its ``make signoff``, and
+merge timing and the clock figures ran again on that database once the
+parasitics were read back (4c80a12). The last lines of each log are in
+``runs/own_checks_51a24dd.rst``.
 
 ==============  ======================================  ==============================================
 check           run on                                  result
 ==============  ======================================  ==============================================
-scan shift      final netlist, first pass               pass, 16 chains of 1,207 to 1,208, 339 lockups
-memory BIST     final netlist, first pass               pass, and fails with one stuck bit
-reset unknowns  RTL and final netlist, first pass       pass
-capture         final netlist, first pass               pass, 19,315 bits, none unknown, three seeds
-SLVT share      final netlist, first pass               pass, 1.01%
-merge timing    final database, first pass              pass, 3 nodes, worst compare slack 96.2 ps
-clock figures   final database, first pass              fail, a flop 187.3 ps off the mean
-clock figures   clock-tree database, second pass        pass, 40.0 ps off the mean against 50 ps
-                                                        (placement estimate)
+scan shift      final netlist, third pass               pass, 16 chains of 1,207 to 1,208, 341 lockups,
+                                                        spread 0.08%
+memory BIST     final netlist, third pass               pass, and fails with one stuck bit
+reset unknowns  RTL and final netlist, third pass       pass
+capture         final netlist, third pass               pass, 19,315 bits, none unknown
+SLVT share      final netlist, third pass               pass, 1.36%
+merge timing    final database, third pass, 4c80a12     pass, 3 nodes, worst compare slack 14.5 ps
+clock figures   final database, third pass, 4c80a12     pass, ``core_clk`` 28.3 ps off the mean against
+                                                        50 ps
+interface       final netlist, third pass               pass, 42 ports
 ==============  ======================================  ==============================================
 
-The second pass has not reached a final netlist yet, so the checks other
-than the clock figures have not run on it. The SRAM paths in the timing
-checks rest on the fakeram views, so their slack is an estimate.
+The SRAM paths in the timing checks rest on the fakeram views, so their
+slack is an estimate.
