@@ -55,6 +55,19 @@ if {$::env(ROUTE_STEP) eq "global"} {
   repair_timing -setup -hold -setup_margin 5 -hold_margin 10 -repair_tns 100 -verbose
   global_route -start_incremental
   detailed_placement
+  global_route -end_incremental
+
+  # Second round on the new routes
+  # The fourth pass's repair reached +5.4 ps at SS, and the new routes of the
+  # nets it changed read -41.8 ps, so the repair runs once more on them.
+  estimate_parasitics -global_routing
+  utl::report "after the first repair:"
+  report_worst_slack -max
+  report_worst_slack -min
+  report_checks -path_delay max -group_path_count 5 -format end
+  repair_timing -setup -hold -setup_margin 5 -hold_margin 10 -repair_tns 100 -verbose
+  global_route -start_incremental
+  detailed_placement
   global_route -end_incremental \
     -congestion_report_file $flow_dir/reports/5_1_congestion_repaired.rpt
   check_placement -verbose

@@ -92,4 +92,29 @@ sets them rather than the driver. Repair at global route had passed every
 slew on its estimate. It now works to 70% of the slew limit and 80% of the
 capacitance limit (``repair_design -slew_margin 30 -cap_margin 20``).
 
+Fourth pass
+-----------
+
+The fourth pass (flow 87c4299) started from the renamed netlist, whose cells
+are the third pass's, and placement came out better: 83,639 cells at 53%,
+func at SS +1.0 ps with no negative slack, hold +11.1 ps (the third pass read
+-33.4 ps there). Stitching gave 16 chains, 137 gate clones. The tree and the
+mode passes ended at -23.8 ps (TNS -32 ps) at SS and +6.6 ps of hold at FF.
+
+Global route had no overflow on any layer. Before repair func read -97.4 ps
+at SS and -21.5 ps of hold. With the margins of a9206cb ``repair_design``
+found 163 slew violations (19 in the third pass) and mended them with 255
+buffers and 47 resized cells. ``repair_timing`` then reached +5.4 ps at SS
+and +5.6 ps of hold, but once the nets that it changed had been routed
+again, the figures read::
+
+  slow setup_wns -41.8 tns -85.9 hold_wns 28.7 tns 0.0
+  fast setup_wns 139.4 tns 0.0 hold_wns -3.5 tns -8.7
+
+The third pass had read -10.5 ps at this point, and its detailed route read
+-28.6 ps once extracted, which the swap ECO just closed. So that run was
+stopped as its detailed route began. The global step now repairs a second
+time on the rerouted nets (``flow/route.tcl``), and the pass goes on from
+the tree's database.
+
 .. _Closure pass 51a24dd: closure_51a24dd.rst
