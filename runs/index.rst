@@ -48,6 +48,9 @@ sign-off, e4136b1               final       met [6]     0             met [6]   
 placement, a9206cb              placement   -66.1       -13,404       +11.4      --        --     --                `Closure pass 87c4299`_
 mode passes, a9206cb            CTS         -36.6       -6,606        +10.0      --        --     --                `Closure pass 87c4299`_
 global route, a9206cb [7]       GRT         -62.4       -3,356        --         0         --     --                `Closure pass 87c4299`_
+placement, 87c4299              placement   +1.0        0             +11.1      --        --     --                `Closure pass 87c4299`_
+mode passes, 87c4299            CTS         -23.8       -32           +6.6       --        --     --                `Closure pass 87c4299`_
+global route, 87c4299 [8]       GRT         -41.8       -86           -3.5       0         --     --                `Closure pass 87c4299`_
 ==============================  ==========  ==========  ============  =========  ========  =====  ================  ======================
 
 .. _First synthesis: first_synthesis.rst
@@ -71,6 +74,7 @@ global route, a9206cb [7]       GRT         -62.4       -3,356        --        
 [5] extracted, read in a session of its own after the swaps; hold is the worst of func at FF.
 [6] sign-off's slack check in every mode at SS, TT and FF; its only failure was a pending row with nothing left under it.
 [7] synthesis with the arrays read as memories; stopped during the repair, which had been stuck at this figure for 600 iterations.
+[8] after one repair and the incremental route of its nets; stopped before detailed route, and the step gained a second repair (ce1e183).
 
 Records that belong to no single row: `scan_enable held low`_ (the case in
 func, its path reports and the buffer tree) and `Worst paths dee010a`_ (each
