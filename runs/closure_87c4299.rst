@@ -114,7 +114,25 @@ again, the figures read::
 The third pass had read -10.5 ps at this point, and its detailed route read
 -28.6 ps once extracted, which the swap ECO just closed. So that run was
 stopped as its detailed route began. The global step now repairs a second
-time on the rerouted nets (``flow/route.tcl``), and the pass goes on from
-the tree's database.
+time on the rerouted nets (``flow/route.tcl``, ce1e183), and the pass went
+on from the tree's database. The first repair came out the same, and the
+rerouted nets had five endpoints over, all in the SRAM read paths::
+
+  u_sort_engine.u_load.beat_data[176]_reg/D        -41.81
+  u_sort_engine.u_load.beat_data[169]_reg/D        -14.66
+  u_binner.u_bucket_map.group_count[23]_reg/D      -14.60
+
+The second repair resized 5 cells and removed 5 buffers, and after its own
+incremental route the step ended with no overflow (M2 39.5%, M3 37.2%, M4
+39.3%, M5 18.4%, M6 28.7%, M7 5.0%)::
+
+  slow setup_wns -4.2 tns -4.2 hold_wns 18.3 tns 0.0
+  fast setup_wns 139.4 tns 0.0 hold_wns -1.8 tns -1.8
+  5_1_grt shift before fast setup 728.7 hold 6.5     5_1_grt shift before slow setup 278.3 hold 8.9
+  5_1_grt capture before fast setup 728.7 hold 6.5   5_1_grt capture before slow setup 278.3 hold 8.9
+
+One func endpoint misses setup by 4.2 ps at SS and one hold by 1.8 ps at FF
+(``u_sort_engine.u_load.beat_high_kept_reg``), against -10.5 ps at SS in the
+third pass. The detailed route started at 14 threads.
 
 .. _Closure pass 51a24dd: closure_51a24dd.rst

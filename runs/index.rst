@@ -51,6 +51,7 @@ global route, a9206cb [7]       GRT         -62.4       -3,356        --        
 placement, 87c4299              placement   +1.0        0             +11.1      --        --     --                `Closure pass 87c4299`_
 mode passes, 87c4299            CTS         -23.8       -32           +6.6       --        --     --                `Closure pass 87c4299`_
 global route, 87c4299 [8]       GRT         -41.8       -86           -3.5       0         --     --                `Closure pass 87c4299`_
+global route, ce1e183           GRT         -4.2        -4.2          -1.8       0         --     --                `Closure pass 87c4299`_
 ==============================  ==========  ==========  ============  =========  ========  =====  ================  ======================
 
 .. _First synthesis: first_synthesis.rst
