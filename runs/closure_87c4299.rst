@@ -116,7 +116,7 @@ The third pass had read -10.5 ps at this point, and its detailed route read
 stopped as its detailed route began. The global step now repairs a second
 time on the rerouted nets (``flow/route.tcl``, ce1e183), and the pass went
 on from the tree's database. The first repair came out the same, and the
-rerouted nets had five endpoints over, all in the SRAM read paths::
+rerouted nets had five endpoints over, the worst three of them::
 
   u_sort_engine.u_load.beat_data[176]_reg/D        -41.81
   u_sort_engine.u_load.beat_data[169]_reg/D        -14.66
