@@ -326,8 +326,13 @@ written back out flat, so they need neither the project's constraint files
 nor the sign-off procedures that those source. Times are in ps and loads in
 fF. Every port delay names a register clock pin as its ``-reference_pin``,
 the one nearest the mean clock arrival at SS (for ``core_clk`` in func,
-``u_duplicate_mark.table_way[1].u_table.read_data[50]_reg/CLK``), and func,
-bist and capture hold the SE pins of the 19,315 scan flops at 0. Because they
+``u_duplicate_mark.table_way[1].u_table.read_data[50]_reg/CLK``). Each SDC
+sets the mode's cases on the ports as its source does: ``scan_enable`` and
+``test_mode`` at 0 in func and bist, both at 1 in shift, and ``test_mode`` at
+1 in capture, where ``scan_enable`` is timed as it switches. The flow lifts
+those cases while it ties the budgets to registers behind the group gates,
+and the SDC views of the third pass were written without them.
+Because they
 name internal pins, the SDC files serve flat timing with the netlist and
 SPEF, not timing against the models. ``shofar_smd_bist.sdc`` is the same
 file as ``shofar_smd_func.sdc``, since the BIST mode reads the functional
@@ -372,6 +377,8 @@ view that it can't parse:
   netlist's (a port that the netlist drives through an ``assign`` counts as
   its driver's net), or SPEF files that are not one extraction,
 * a mode without its SDC, or an SDC for another design or without a clock,
+  or whose cases on ``scan_enable`` and ``test_mode`` differ from those that
+  the mode's source SDC sets,
 * a manifest that leaves out a view or whose hash no longer matches it.
 
 We ran ``make -j2 views THREADS=2`` on a copy of the third pass's flow

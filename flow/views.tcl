@@ -24,7 +24,28 @@ if {$view eq "abstract"} {
   # budget tied to its reference register
   read_spef $view_dir/${top}_slow.spef
   set ::clock_tree_built 1
+
+  # read_constraints lifts the cases on scan_enable and test_mode so that the
+  # budgets can be tied to registers behind the group gates. The cases that
+  # the mode sets are noted on the way and put back before writing, since the
+  # view is the mode for the top.
+  set mode_cases {}
+  rename set_case_analysis view_set_case_analysis
+  proc set_case_analysis {value objects} {
+    foreach object $objects {
+      if {[get_full_name $object] in {scan_enable test_mode}} {
+        lappend ::mode_cases [get_full_name $object] $value
+      }
+    }
+    view_set_case_analysis $value $objects
+  }
   read_constraints flow/constraints/$::env(MODE).sdc
+  rename set_case_analysis {}
+  rename view_set_case_analysis set_case_analysis
+  foreach {port value} $mode_cases {
+    set_case_analysis $value [get_ports $port]
+  }
+  utl::report "cases put back: $mode_cases"
   write_sdc -no_timestamp $view_dir/${top}_$::env(MODE).sdc
 
 } elseif {$view eq "spef"} {

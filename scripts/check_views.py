@@ -480,7 +480,29 @@ def check_spef(path, top, ports, nets, problems):
     return digest
 
 
-def check_sdc(path, top, problems):
+CASE = re.compile(r'^\s*set_case_analysis\s+([01])\s+\[get_ports\s+\{?(\w+)\}?\]', re.M)
+MODE_PORTS = ('scan_enable', 'test_mode')
+
+
+def source_cases(path, seen=None):
+    """Cases on the mode ports that a constraint file and the project files it sources set."""
+    seen = seen or set()
+    if path in seen:
+        return {}
+    seen.add(path)
+    text = path.read_text()
+    cases = {}
+    for line in text.splitlines():
+        match = re.match(r'\s*source\s+(flow/\S+)', line)
+        if match:
+            cases.update(source_cases(Path(match.group(1)), seen))
+        match = CASE.match(line)
+        if match and match.group(2) in MODE_PORTS:
+            cases[match.group(2)] = match.group(1)
+    return cases
+
+
+def check_sdc(path, top, problems, source=None):
     before = len(problems)
     text = path.read_text()
     if not re.search(rf'^current_design\s+{re.escape(top)}\s*$', text, re.M):
@@ -488,8 +510,18 @@ def check_sdc(path, top, problems):
     clocks = re.findall(r'^create_clock\b', text, re.M)
     if not clocks:
         problems.add(path.name, 'creates no clock')
+    cases = {}
+    if source is not None:
+        if not source.is_file():
+            problems.add(path.name, f'its source {source} is missing')
+        else:
+            expected = source_cases(source)
+            cases = {port: value for value, port in CASE.findall(text) if port in MODE_PORTS}
+            if cases != expected:
+                problems.add(path.name, f'mode cases {cases or "none"}, the source sets {expected or "none"}')
     if len(problems) == before:
-        print(f'ok   {path.name}: create_clock {len(clocks)}, {text.count(chr(10))} lines')
+        shown = ', '.join(f'{port} {value}' for port, value in sorted(cases.items())) or 'no case'
+        print(f'ok   {path.name}: create_clock {len(clocks)}, {shown}, {text.count(chr(10))} lines')
 
 
 def check_manifest(path, present, problems):
@@ -516,6 +548,7 @@ def main():
     parser.add_argument('--corners', nargs='+', default=['slow', 'typical', 'fast'], help='slowest first')
     parser.add_argument('--modes', nargs='+', default=['func', 'bist', 'shift', 'capture'], help='modes with an SDC')
     parser.add_argument('--timing-modes', nargs='+', default=['func', 'shift', 'capture'], help='modes with a Liberty')
+    parser.add_argument('--constraints', type=Path, default=Path('flow/constraints'), help='source SDC of each mode')
     options = parser.parse_args()
     top = options.top
     problems = Problems()
@@ -571,7 +604,7 @@ def main():
 
     # Constraints and manifest
     for mode in options.modes:
-        guarded(f'{top}_{mode}.sdc', check_sdc, top, problems)
+        guarded(f'{top}_{mode}.sdc', check_sdc, top, problems, options.constraints / f'{mode}.sdc')
     guarded('manifest.txt', check_manifest, {name: path for name, path in present.items() if name != 'manifest.txt'},
             problems)
 
