@@ -26,8 +26,11 @@ causes are now found and fixed in the flow (runs, closure pass 87c4299):
   of long synthesis-buffer nets that the repair at global route passed on its
   estimate. a9206cb repairs there with a 30% slew margin.
 
-The fourth pass, which carries both fixes, had not finished its route at
-this commit, and its sign-off has not run. The project's clock
+The fourth pass (flow 87c4299 with ce1e183), which carries both fixes, met
+placement with no negative slack and ended global route with no overflow,
+-4.2 ps at SS on one endpoint and -1.8 ps of hold at FF on another, against
+-10.5 ps in the third pass. Its detailed route had not finished at this
+commit, and its sign-off has not run (runs, closure pass 87c4299). The project's clock
 figures, open after the third pass, were wrong in the check itself, which
 timed the routed block without its wires; with them the third pass meets
 the bar (4c80a12). The functional IR drop, 2.03%, is under the 2.4% limit
