@@ -135,4 +135,58 @@ One func endpoint misses setup by 4.2 ps at SS and one hold by 1.8 ps at FF
 (``u_sort_engine.u_load.beat_high_kept_reg``), against -10.5 ps at SS in the
 third pass. The detailed route started at 14 threads.
 
+Rebuilt from a clean checkout
+-----------------------------
+
+The machine that ran the fourth pass was replaced during its detailed route,
+and nothing of its build folder was kept. The pass was therefore run again
+from a clean checkout of b51204d, whose flow is that of 87c4299 and ce1e183,
+with an empty build folder: ``make views THREADS=8``, detailed route at 14
+threads. Every figure up to the detailed route came out as in the first
+run, since the thread count is pinned:
+
+=============================  ==========================================
+stage                          figures (func unless named)
+=============================  ==========================================
+placement                      83,639 cells, 53%; SS +1.0 ps, TNS 0;
+                               hold +11.1 ps
+tree, before the mode passes   SS -61.0 ps (TNS -462 ps), FF hold +6.1 ps;
+                               ``core_clk`` 574.4 / 599.7 / 678.3 ps at SS
+                               on the placement estimate
+tree, after the mode passes    SS -23.8 ps (TNS -32 ps), FF hold +6.6 ps
+global route, two repairs      SS -4.2 ps (1 endpoint), FF hold -1.8 ps
+                               (1 endpoint); shift and capture hold +6.5
+                               ps at FF and +8.9 ps at SS
+=============================  ==========================================
+
+The detailed route started at 23:00 from ``5_1_grt.odb`` with 14 threads.
+Its markers fell more slowly than in the third pass, and after ten passes
+(3 h 40 min) it had not ended::
+
+  pass          0      1      2      3     4     5     6     7     8     9
+  markers  41,698  8,036  6,389  1,097   477   301   206   196   160   147
+  minutes      25     36     30     27    17    16    14    14    16    18
+
+  Viol/Layer     M1   M2   V2   M3   V3   M4   V4
+  CutSpcTbl       0    0    0    0    6    0    3
+  EOL             0    3    0    3    0    4    0
+  Metal Spacing   1   23    0   24    0    5    0
+  Short           0   19    1    8    0    2    0
+  eolKeepOut      0   15    0   15    0   15    0
+
+From the fourth pass on, each pass spent nearly all its time in a few
+workers: pass 9 went from 20% to 30% in 3 min 39 s, from 40% to 50% in
+7 min 49 s and took about 3 min for each of two more steps, with two cores
+busy and no swapping (41.3 GB resident, peak 47.8 GB in pass 1). The third
+pass had 573 markers after pass 3 and none after pass 9. Where the
+remaining markers lie is not known yet, because the router writes its
+marker report only when it ends; the stage does not ask for one per pass.
+
+For where to look, the cells that global route added to the tree's database
+were listed (names and places read from ``4_cts.odb`` and ``5_1_grt.odb``):
+754 cells, of which 496 hold delay cells (``HB4xp67``), 210 wire buffers,
+45 slew buffers and 3 rebuffers. 122 of them lie within 6 um of a macro's
+edge, 37 beside sort buffer 0 and 18 beside each of staging macros 1 and 3.
+Whether the markers lie there was not seen.
+
 .. _Closure pass 51a24dd: closure_51a24dd.rst

@@ -29,8 +29,13 @@ causes are now found and fixed in the flow (runs, closure pass 87c4299):
 The fourth pass (flow 87c4299 with ce1e183), which carries both fixes, met
 placement with no negative slack and ended global route with no overflow,
 -4.2 ps at SS on one endpoint and -1.8 ps of hold at FF on another, against
--10.5 ps in the third pass. Its detailed route had not finished at this
-commit, and its sign-off has not run (runs, closure pass 87c4299). The project's clock
+-10.5 ps in the third pass. That run was lost with its machine during the
+detailed route. Rebuilt from a clean checkout of b51204d with an empty build
+folder, the pass gave the same figures at every stage up to global route,
+but its detailed route converged slowly: 147 router markers after ten
+passes and 3 h 40 min, against none after ten passes in the third pass. It
+had not ended at this commit, and the pass's sign-off has not run (runs,
+closure pass 87c4299). The project's clock
 figures, open after the third pass, were wrong in the check itself, which
 timed the routed block without its wires; with them the third pass meets
 the bar (4c80a12). The functional IR drop, 2.03%, is under the 2.4% limit
