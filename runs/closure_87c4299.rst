@@ -160,12 +160,14 @@ global route, two repairs      SS -4.2 ps (1 endpoint), FF hold -1.8 ps
 =============================  ==========================================
 
 The detailed route started at 23:00 from ``5_1_grt.odb`` with 14 threads.
-Its markers fell more slowly than in the third pass, and after ten passes
-(3 h 40 min) it had not ended::
+Its markers fell more slowly than in the third pass, and after eleven
+passes (3 h 56 min) it had not ended::
 
-  pass          0      1      2      3     4     5     6     7     8     9
-  markers  41,698  8,036  6,389  1,097   477   301   206   196   160   147
-  minutes      25     36     30     27    17    16    14    14    16    18
+  pass          0      1      2      3     4     5     6     7     8     9    10
+  markers  41,698  8,036  6,389  1,097   477   301   206   196   160   147    83
+  minutes      25     36     30     27    17    16    14    14    16    18    16
+
+The markers after pass 9, by kind and layer, as the router gave them::
 
   Viol/Layer     M1   M2   V2   M3   V3   M4   V4
   CutSpcTbl       0    0    0    0    6    0    3

@@ -53,7 +53,7 @@ mode passes, 87c4299            CTS         -23.8       -32           +6.6      
 global route, 87c4299 [8]       GRT         -41.8       -86           -3.5       0         --     --                `Closure pass 87c4299`_
 global route, ce1e183           GRT         -4.2        -4.2          -1.8       0         --     --                `Closure pass 87c4299`_
 global route, b51204d           GRT         -4.2        -4.2          -1.8       0         --     --                `Closure pass 87c4299`_
-detailed route, b51204d [9]     DRT         --          --            --         0         147    --                `Closure pass 87c4299`_
+detailed route, b51204d [9]     DRT         --          --            --         0         83     --                `Closure pass 87c4299`_
 ==============================  ==========  ==========  ============  =========  ========  =====  ================  ======================
 
 .. _First synthesis: first_synthesis.rst
@@ -78,7 +78,7 @@ detailed route, b51204d [9]     DRT         --          --            --        
 [6] sign-off's slack check in every mode at SS, TT and FF; its only failure was a pending row with nothing left under it.
 [7] synthesis with the arrays read as memories; stopped during the repair, which had been stuck at this figure for 600 iterations.
 [8] after one repair and the incremental route of its nets; stopped before detailed route, and the step gained a second repair (ce1e183).
-[9] the fourth pass rebuilt from a clean checkout; router markers after ten passes (3 h 40 min), the route not yet ended at the time of the record.
+[9] the fourth pass rebuilt from a clean checkout; router markers after eleven passes (3 h 56 min), the route not yet ended at the time of the record.
 
 Records that belong to no single row: `scan_enable held low`_ (the case in
 func, its path reports and the buffer tree) and `Worst paths dee010a`_ (each

@@ -32,8 +32,8 @@ placement with no negative slack and ended global route with no overflow,
 -10.5 ps in the third pass. That run was lost with its machine during the
 detailed route. Rebuilt from a clean checkout of b51204d with an empty build
 folder, the pass gave the same figures at every stage up to global route,
-but its detailed route converged slowly: 147 router markers after ten
-passes and 3 h 40 min, against none after ten passes in the third pass. It
+but its detailed route converged slowly: 83 router markers after eleven
+passes and 3 h 56 min, against none after ten passes in the third pass. It
 had not ended at this commit, and the pass's sign-off has not run (runs,
 closure pass 87c4299). The project's clock
 figures, open after the third pass, were wrong in the check itself, which
