@@ -53,7 +53,7 @@ $(FLOW_DIR)/4_cts.odb: $(FLOW_DIR)/4_1_cts.odb
 
 # Routing
 ROUTE_STAMP := $(call stamp,route,flow/setup.tcl flow/route.tcl flow/mode_repair.tcl $(CONSTRAINTS),\
-  $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(FLOW_SDC) $(FLOW_DONT_USE))
+  $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(GRT_ADJUST) $(FLOW_SDC) $(FLOW_DONT_USE))
 
 $(FLOW_DIR)/5_1_1_grt.odb: $(FLOW_DIR)/4_cts.odb $(ROUTE_STAMP)
 	ROUTE_STEP=global $(TWO_CORNERS) $(OPENROAD) flow/route.tcl $(call log,5_1_grt)

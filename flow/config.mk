@@ -63,6 +63,14 @@ CHANNEL_COLUMNS := 0.333 0.667
 # Routing
 MIN_ROUTING_LAYER := M2
 MAX_ROUTING_LAYER := M7
+# Global-route capacity kept free, by layer. The fourth pass kept 0.4 on M2
+# and 0.25 above: global route read M2 39.5%, M3 37.2%, M4 39.3%, M5 18.4%,
+# M6 28.7% and M7 5.0% full, and its detailed route needed eleven passes and
+# 3 h 56 min for 83 markers, most of them spacing, shorts and end-of-line
+# rules on M2 to M4 (runs, closure pass 87c4299). Fuller M2 and M3 slow the
+# router's pin access, so more of the demand is pushed up to M4 to M7, which
+# had room.
+GRT_ADJUST := M2 0.6 M3 0.45 M4 0.25 M5 0.15 M6 0.15 M7 0.15
 
 # Scan
 # Flops that stay plain, by instance name: the reset synchronizers and the

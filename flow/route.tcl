@@ -84,8 +84,10 @@ if {$::env(ROUTE_STEP) eq "global"} {
   routing_setup
 
   # Detailed route
+  # A marker report after every pass, so that a slow route's remaining
+  # markers can be located before it ends
   detailed_route -output_drc $flow_dir/reports/5_route_drc.rpt -verbose 1 \
-    -droute_end_iter 64
+    -droute_end_iter 64 -drc_report_iter_step 1
 
   # Antennas
   # The technology LEF has no antenna rules and the kit no diode cell, so the

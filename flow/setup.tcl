@@ -107,8 +107,11 @@ proc open_clock_gates {} {
 # leaves room for the double-spaced root nets of the tree.
 proc routing_layers {} {
   set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock M4-M7
-  set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.25
-  set_global_routing_layer_adjustment M2 0.4
+  # Capacity that global route keeps free on each layer (GRT_ADJUST in
+  # flow/config.mk, pairs of layer and fraction)
+  foreach {layer adjustment} $::env(GRT_ADJUST) {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
 }
 
 # Every macro placed, fixed, R0 or MY, on the manufacturing grid, inside the
