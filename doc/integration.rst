@@ -381,7 +381,7 @@ view that it can't parse:
   the mode's source SDC sets,
 * a manifest that leaves out a view or whose hash no longer matches it.
 
-We ran ``make -j2 views THREADS=2`` on a copy of the third pass's flow
+``make -j2 views THREADS=2`` was run on a copy of the third pass's flow
 folder (RTL 4942da7, flow 51a24dd, swap ECO of e4136b1, finished from
 ``5_eco``), with ``-o`` on its final database, DEF, netlist and GDS so that no
 flow stage ran again. The views were written from the working tree on
@@ -409,12 +409,12 @@ SDC                 all four modes, two clocks in func and bist, one in shift
                     and capture
 ==================  ==========================================================
 
-To see it fail, we linked the views and ``6_final.def`` into another scratch
-folder, removed ``shofar_smd_capture_fast.lib``, renamed the library in
-``shofar_smd_shift_typical.lib`` to ``shofar_smd_shift_slow``, and put in as
-``shofar_smd_shift_slow.lib`` a shift model written with ``ring_test_clk``
-kept. ``make check-views FLOW_DIR=...`` then reported seven problems and
-exited non-zero::
+To see it fail, the views and ``6_final.def`` were linked into another
+scratch folder, ``shofar_smd_capture_fast.lib`` was removed, the library in
+``shofar_smd_shift_typical.lib`` was renamed to ``shofar_smd_shift_slow``,
+and a shift model written with ``ring_test_clk`` kept was put in as
+``shofar_smd_shift_slow.lib``. ``make check-views FLOW_DIR=...`` then
+reported seven problems and exited non-zero::
 
   FAIL shofar_smd_capture_fast.lib: missing
   FAIL shofar_smd_shift_typical.lib: library is shofar_smd_shift_slow, not shofar_smd_shift_typical

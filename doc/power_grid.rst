@@ -174,7 +174,7 @@ and each draws 5 mW there (1.0 mW from Liberty and the 4 mW estimate) on
 other macro passes 8.2 mV.
 
 The sum over-counts the SRAMs, because Liberty's 26.9 mW already holds part
-of the access power. To bound that we ran the functional load once more with
+of the access power. To bound that, the functional load was run once more with
 each estimate reduced by its macro's Liberty figure (4.16, 3.15 and 2.98 mW),
 so that the SRAMs draw exactly the specification's 68 mW. That run read
 1.62% (11.3 mV) on ``VDD`` at the same table macro and 1.16% (8.1 mV) on
