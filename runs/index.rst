@@ -54,6 +54,8 @@ global route, 87c4299 [8]       GRT         -41.8       -86           -3.5      
 global route, ce1e183           GRT         -4.2        -4.2          -1.8       0         --     --                `Closure pass 87c4299`_
 global route, b51204d           GRT         -4.2        -4.2          -1.8       0         --     --                `Closure pass 87c4299`_
 detailed route, b51204d [9]     DRT         --          --            --         0         83     --                `Closure pass 87c4299`_
+global route, mild setting      GRT         +5.1        0             -22.1      0         --     --                `Fifth pass 26bd94a`_
+global route, 26bd94a           GRT         -7.2        -7.2          -1.8       0         --     --                `Fifth pass 26bd94a`_
 ==============================  ==========  ==========  ============  =========  ========  =====  ================  ======================
 
 .. _First synthesis: first_synthesis.rst
@@ -69,6 +71,7 @@ detailed route, b51204d [9]     DRT         --          --            --        
 .. _ECO stage: eco_stage.rst
 .. _Closure pass 51a24dd: closure_51a24dd.rst
 .. _Closure pass 87c4299: closure_87c4299.rst
+.. _Fifth pass 26bd94a: closure_26bd94a.rst
 
 [1] before the tree stage's repair; the ECO of 2fef320 failed on its own SPEF (STA-1670).
 [2] placement parasitics on the routed database.
