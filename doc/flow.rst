@@ -135,8 +135,12 @@ Routing
 Signals route on M2 to M7, with M1 for pin access only. M8 and M9 carry
 nothing but the power mesh. Clock nets are kept on M4 to M7, around the M5
 that the tree was sized for and clear of the crowded M2 and M3. Global
-routing reserves 25% of every layer for the detailed router and 40% of M2,
-which also holds the cell rails and the most pin access.
+routing reserves part of each layer for the detailed router
+(``GRT_ADJUST``): 60% of M2, which also holds the cell rails and the most
+pin access, 45% of M3, 25% of M4 and 15% of M5 to M7. With 40% of M2 and
+25% of every other layer, the fourth pass's detailed route needed eleven
+passes and about four hours for its last 83 markers on M2 to M4 while M5
+and M7 were under a fifth full (runs, fifth pass 26bd94a).
 
 Timing is repaired on global-route parasitics, each repair followed by
 detailed placement and an incremental global route of the nets that moved.
@@ -258,7 +262,6 @@ of them did.
 Status
 ------
 
-The clock tree has been run on the full placed design, and global routing up
-to its first timing repair. Detailed routing, the ECO, finishing, the views
-and ``make signoff`` have not yet been run on it, so no sign-off figure
-stands for the back end yet.
+Every stage has run on the full design. The last whole sign-off is that of
+the third pass; the runs since, and where each stands, are in the run table
+(``runs/index.rst``).
