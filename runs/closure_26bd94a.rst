@@ -55,14 +55,33 @@ hold at FF and +11.4 ps at SS, setup +774.3 ps and +322.6 ps.
 Detailed route
 --------------
 
-The detailed route started at 05:00 from ``5_1_grt.odb`` at 14 threads::
+The detailed route started at 05:00 from ``5_1_grt.odb`` at 14 threads
+(``make views THREADS=8``)::
 
-  pass          0       1
-  markers  34,399
-  minutes      28
+  pass          0      1      2    3    4    5    6    7    8
+  markers  34,399  5,023  3,493  515  157   95   12   11   11
+  minutes      28     41     32   24   15   12   24   13   13
 
-Against the fourth pass's 41,698 markers after pass 0 (25 min), pass 0 left
-17% fewer. The per-pass marker report did not appear in the reports folder
-after pass 0.
+Against the fourth pass (41,698 / 8,036 / 6,389 / 1,097 / 477 / 301 / 206
+/ 196 / 160), every pass left fewer markers, by half or more from pass 2
+on, but the early passes took as long or longer, with memory at 40 to
+46 GB (peak 47.8 GB in pass 2, no swap used).
+
+The per-pass marker reports (``reports/5_route_drc.rpt-N.rpt``, from pass 1
+on) locate the tail. Counted on a 20 um grid, pass 1's 5,023 markers were
+spread over the block, most thickly in the binner's lower half (x 60 to
+120 um, y 0 to 40 um: 1,728 of them). Pass 3's 515 had 396 there, and
+all 95 of pass 5 lay within x 67 to 105 um and y 17 to 34 um, 76 of them in
+the 10 um square beside the pass-through column at x 95 to 105 um and y 20
+to 30 um. 43 of
+those 95 touched a clock net. The 11 after pass 7 were seven metal-spacing
+markers on the root nets of the bucket map's split-register clock gates
+(``clknet_0_u_binner.u_bucket_map.g_split[16,20,24].split_clock_band1``),
+three end-of-line keep-outs between the root net of ``g_split[11]`` and the
+pass-through flop ``u_channel_pipe.middle_data[216]_reg``, and two against
+``VSS``. So the router's tail is one crowded spot: the split registers'
+gated-clock roots, which the tree places where the split registers sit,
+beside the pass-through column that holds the channel's 528-bit bus
+registers.
 
 .. _Closure pass 87c4299: closure_87c4299.rst

@@ -29,15 +29,17 @@ causes are now found and fixed in the flow (runs, closure pass 87c4299):
 The fourth pass (flow 87c4299 with ce1e183), which carries both fixes, met
 placement with no negative slack and ended global route with no overflow,
 -4.2 ps at SS on one endpoint and -1.8 ps of hold at FF on another, against
--10.5 ps in the third pass. That run was lost with its machine during the
-detailed route. Rebuilt from a clean checkout of b51204d with an empty build
-folder, the pass gave the same figures at every stage up to global route,
-but its detailed route converged slowly: 83 router markers after eleven
-passes and 3 h 56 min, against none after ten passes in the third pass. It
-had not ended at this commit, and the pass's sign-off has not run (runs,
-closure pass 87c4299). The project's clock
-figures, open after the third pass, were wrong in the check itself, which
-timed the routed block without its wires; with them the third pass meets
+-10.5 ps in the third pass. Rebuilt from a clean checkout, its detailed
+route converged slowly (83 router markers after eleven passes and 3 h 56
+min) and was lost with its machine. The fifth pass (26bd94a) keeps more of
+M2 and M3 free at global route and is otherwise the fourth: no overflow,
+-7.2 ps at SS on one endpoint and -1.8 ps of hold at FF, and its detailed
+route left 34,399 / 5,023 / 3,493 / 515 / 157 / 95 / 12 / 11 / 11 markers
+after passes 0 to 8, all of the last ones in one spot of the binner beside
+the pass-through column (runs, fifth pass 26bd94a). Its route had not ended
+at this commit, and no sign-off has run on the fourth or fifth pass.
+The project's clock figures, open after the third pass, were wrong in the
+check itself, which timed the routed block without its wires; with them the third pass meets
 the bar (4c80a12). The functional IR drop, 2.03%, is under the 2.4% limit
 but over the 2.0% design budget.
 
