@@ -58,9 +58,16 @@ Detailed route
 The detailed route started at 05:00 from ``5_1_grt.odb`` at 14 threads
 (``make views THREADS=8``)::
 
-  pass          0      1      2    3    4    5    6    7    8
-  markers  34,399  5,023  3,493  515  157   95   12   11   11
-  minutes      28     41     32   24   15   12   24   13   13
+  pass          0      1      2    3    4    5    6    7    8    9
+  markers  34,399  5,023  3,493  515  157   95   12   11   11    0
+  minutes      28     41     32   24   15   12   24   13   13   35
+
+  [INFO DRT-0267] cpu time = 36:04:57, elapsed time = 03:56:46, memory = 41871.80 (MB), peak = 47757.32 (MB)
+  [INFO ANT-0002] Found 0 net violations.
+
+The route ended clean after ten passes, in the same 3 h 57 min that the
+fourth pass had spent for 83 markers; pass 9, the router's stubborn-tiles
+pass, cleared the last eleven in 35 minutes.
 
 Against the fourth pass (41,698 / 8,036 / 6,389 / 1,097 / 477 / 301 / 206
 / 196 / 160), every pass left fewer markers, by half or more from pass 2
@@ -82,6 +89,13 @@ pass-through flop ``u_channel_pipe.middle_data[216]_reg``, and two against
 ``VSS``. So the router's tail is one crowded spot: the split registers'
 gated-clock roots, which the tree places where the split registers sit,
 beside the pass-through column that holds the channel's 528-bit bus
-registers.
+registers. The route's time is mostly in passes 0 to 3 (2 h 5 min), which
+cover the whole block, so the capacity setting halved the markers without
+shortening the route; a faster route would need fewer wires or vias per
+area (1.05 million vias, 962 mm of wire), not a different layer share.
+
+On the routed database, placement parasitics read -14.9 ps (TNS -156 ps)
+at SS and -38.7 ps of hold at FF (TNS -6.7 ns). These are the stage's
+record only: the ECO reads the extracted wires.
 
 .. _Closure pass 87c4299: closure_87c4299.rst

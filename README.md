@@ -34,10 +34,10 @@ route converged slowly (83 router markers after eleven passes and 3 h 56
 min) and was lost with its machine. The fifth pass (26bd94a) keeps more of
 M2 and M3 free at global route and is otherwise the fourth: no overflow,
 -7.2 ps at SS on one endpoint and -1.8 ps of hold at FF, and its detailed
-route left 34,399 / 5,023 / 3,493 / 515 / 157 / 95 / 12 / 11 / 11 markers
-after passes 0 to 8, all of the last ones in one spot of the binner beside
-the pass-through column (runs, fifth pass 26bd94a). Its route had not ended
-at this commit, and no sign-off has run on the fourth or fifth pass.
+route ended clean after ten passes (3 h 57 min), its last markers in one
+spot of the binner beside the pass-through column (runs, fifth pass
+26bd94a). Its ECO, views and sign-off had not ended at this commit, so no
+sign-off has run on the fourth or fifth pass.
 The project's clock figures, open after the third pass, were wrong in the
 check itself, which timed the routed block without its wires; with them the third pass meets
 the bar (4c80a12). The functional IR drop, 2.03%, is under the 2.4% limit
@@ -99,3 +99,10 @@ make signoff     # the whole block from a clean checkout, both power loads and t
 make checks      # the project's own checks on build/flow's final netlist and database
 make views       # hand-off views in build/flow/views; make check-views reads them back
 ```
+
+On 15 cores and 47 GB (fifth pass, 26bd94a), an empty build folder reaches
+global route in about 1 h 25 min at eight threads, and the detailed route
+takes about 4 h at fourteen, with a peak of 47.8 GB; the ECO, finishing and
+views add about 45 min and the sign-off about 2 h 25 min. Stages rerun only
+when the content of their inputs changes, so a build folder that outlives
+the checkout is reused.
