@@ -98,4 +98,27 @@ On the routed database, placement parasitics read -14.9 ps (TNS -156 ps)
 at SS and -38.7 ps of hold at FF (TNS -6.7 ns). These are the stage's
 record only: the ECO reads the extracted wires.
 
+ECO by flavour swaps
+--------------------
+
+The swap ECO (``make eco``, ECO_KIND swap) extracted the routed wires and
+read func on them before its swaps (``reports/5_eco.txt``)::
+
+  5_eco func before slow setup -65.5 tns -6348.2 hold 25.5 tns 0.0 fast setup 105.5 tns 0.0 hold -2.7 tns -5.2 slew violations 100
+  5_eco shift before slow setup 403.6 tns 0.0 hold 2.1 tns 0.0 slew violations 63
+  5_eco capture before slow setup 403.6 tns 0.0 hold 8.3 tns 0.0 slew violations 63
+  5_eco func after, read slow setup -30.5 tns -2205.2 hold 28.2 tns 0.0 fast setup 104.6 tns 0.0 hold 5.4 tns 0.0 slew violations 63
+
+The last line is the session that read the swapped database and the SPEF
+afresh. Hold is met in every mode (+5.4 ps at FF), but func misses setup
+at SS by 30.5 ps (TNS -2.2 ns) and 63 pins exceed the slew limit. The third
+pass had gone from -10.5 ps at global route to -28.6 ps extracted; this
+pass went from -7.2 ps to -65.5 ps, so the wires that the new capacity
+setting sent up to M4 to M7 cost more delay once extracted than global
+route's estimate gave them. Which paths lost it, and by how much each, has
+not been read yet, and sign-off has not run on this database. The pass
+therefore does not close setup or slew; the next step is to read the
+worst extracted paths against their global-route estimates before another
+full run.
+
 .. _Closure pass 87c4299: closure_87c4299.rst

@@ -57,6 +57,7 @@ detailed route, b51204d [9]     DRT         --          --            --        
 global route, mild setting      GRT         +5.1        0             -22.1      0         --     --                `Fifth pass 26bd94a`_
 global route, 26bd94a           GRT         -7.2        -7.2          -1.8       0         --     --                `Fifth pass 26bd94a`_
 detailed route, 26bd94a         DRT         -14.9 [2]   -156 [2]      -38.7 [2]  0         0      --                `Fifth pass 26bd94a`_
+swap ECO, 26bd94a               ECO         -30.5 [5]   -2,205 [5]    +5.4 [5]   --        --     --                `Fifth pass 26bd94a`_
 ==============================  ==========  ==========  ============  =========  ========  =====  ================  ======================
 
 .. _First synthesis: first_synthesis.rst

@@ -36,8 +36,10 @@ M2 and M3 free at global route and is otherwise the fourth: no overflow,
 -7.2 ps at SS on one endpoint and -1.8 ps of hold at FF, and its detailed
 route ended clean after ten passes (3 h 57 min), its last markers in one
 spot of the binner beside the pass-through column (runs, fifth pass
-26bd94a). Its ECO, views and sign-off had not ended at this commit, so no
-sign-off has run on the fourth or fifth pass.
+26bd94a). Its swap ECO met hold in every mode (+5.4 ps at FF) but left func
+at -30.5 ps at SS (TNS -2.2 ns) and 63 pins over the slew limit, read on the
+extracted wires: this pass does not close setup or slew. No sign-off has run
+on the fourth or fifth pass.
 The project's clock figures, open after the third pass, were wrong in the
 check itself, which timed the routed block without its wires; with them the third pass meets
 the bar (4c80a12). The functional IR drop, 2.03%, is under the 2.4% limit
