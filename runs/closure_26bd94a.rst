@@ -117,8 +117,21 @@ pass went from -7.2 ps to -65.5 ps, so the wires that the new capacity
 setting sent up to M4 to M7 cost more delay once extracted than global
 route's estimate gave them. Which paths lost it, and by how much each, has
 not been read yet, and sign-off has not run on this database. The pass
-therefore does not close setup or slew; the next step is to read the
-worst extracted paths against their global-route estimates before another
-full run.
+therefore does not close setup or slew.
+
+A scratch session then read ``5_eco.odb`` with its SPEF at SS alone (func
+SDC, one corner loaded) and named a single failing endpoint, TNS -31.7 ps::
+
+  stage_out_tdata[14]_reg/QN (SDFHx1_SL)   3 loads, 20.5 fF, slew 261.2 ps   171.3
+  _075345_/Y (INVx1_ASAP7_75t_SL)          1 load, 21.1 fF, slew 238.0 ps    139.1
+  output1775/Y (BUFx2_ASAP7_75t_SL)        7.1 fF                             82.4
+  stage_out_tdata[14] (out)                arrival 1018.6, required 986.9   -31.7
+
+an output whose flop and an INVx1 drive long wires to the port buffer. The
+next worst endpoints there were +3.2 ps (``u_binner.u_bucket_stage.fill``).
+The ECO's own two-corner session read TNS -2.2 ns on the same database;
+which reading is right, and why they differ, has not been settled. The
+swap ECO cannot mend a weak driver, since it changes flavours only and the
+insert-and-reroute ECO is not available (``signoff/pending``, eco_route).
 
 .. _Closure pass 87c4299: closure_87c4299.rst
