@@ -122,7 +122,7 @@ therefore does not close setup or slew.
 A scratch session then read ``5_eco.odb`` with its SPEF at SS alone (func
 SDC, one corner loaded) and named a single failing endpoint, TNS -31.7 ps::
 
-  stage_out_tdata[14]_reg/QN (SDFHx1_SL)   3 loads, 20.5 fF, slew 261.2 ps   171.3
+  stage_out_tdata[14]_reg/QN (SDFHx1_L)    3 loads, 20.5 fF, slew 261.2 ps   171.3
   _075345_/Y (INVx1_ASAP7_75t_SL)          1 load, 21.1 fF, slew 238.0 ps    139.1
   output1775/Y (BUFx2_ASAP7_75t_SL)        7.1 fF                             82.4
   stage_out_tdata[14] (out)                arrival 1018.6, required 986.9   -31.7
