@@ -98,6 +98,14 @@ On the routed database, placement parasitics read -14.9 ps (TNS -156 ps)
 at SS and -38.7 ps of hold at FF (TNS -6.7 ns). These are the stage's
 record only: the ECO reads the extracted wires.
 
+.. image:: 6_final_26bd94a.png
+
+The picture is the finished database of this pass
+(``scripts/layout_picture.py``, 6_final.odb): binner blue, sort engine green,
+duplicate marker orange, ring node purple, the pass-through column red,
+other logic grey, macros dark. The router's last markers lay in the binner
+just left of the red column, near the bottom edge.
+
 ECO by flavour swaps
 --------------------
 
