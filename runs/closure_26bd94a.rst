@@ -143,3 +143,18 @@ swap ECO cannot mend a weak driver, since it changes flavours only and the
 insert-and-reroute ECO is not available (``signoff/pending``, eco_route).
 
 .. _Closure pass 87c4299: closure_87c4299.rst
+
+What stays open
+---------------
+
+- Setup at SS in func (above) and 63 slew pins: both need resized or added
+  cells after the route, which only the insert-and-reroute ECO could give,
+  and that ECO restarts the detailed route over the whole block on this
+  OpenROAD (``signoff/pending``, eco_route). The alternative is more margin
+  in the repair at global route, which costs another detailed route of
+  about 4 h.
+- The difference between the ECO's two-corner TNS (-2.2 ns) and the
+  single-corner reading (-31.7 ps, one endpoint) on the same database.
+- Sign-off has not run on this pass, so its rtl check (renamed FIFO flops,
+  87c4299) and its slew figures have not been judged on a whole pass.
+- The route still takes about 4 h, most of it in its first four passes.
