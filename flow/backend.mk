@@ -76,20 +76,23 @@ $(FLOW_DIR)/5_route.odb: $(FLOW_DIR)/5_1_grt.odb
 	ROUTE_STEP=detailed THREADS=$(ROUTE_THREADS) $(TWO_CORNERS) openroad -exit -no_init -no_splash \
 	  -threads $(ROUTE_THREADS) flow/route.tcl $(call log,5_route)
 
-# ECO on the routed database
-# ECO_KIND = swap (the default) repairs in place by threshold-voltage swaps,
-# which change no wire, in one session a mode (flow/eco_swap.tcl). route
-# repairs with new and resized cells and reroutes what changed
-# (flow/eco.tcl), which this router does not yet do incrementally, so that
-# kind stops itself (runs/eco_stage.rst).
+# ECO on the routed database, in two steps.
+# The swap ECO repairs in place by threshold-voltage swaps, which change no
+# wire, in one session a mode (flow/eco_swap.tcl), and writes 5_eco_swap.odb.
+# ECO_KIND = swap (the default) stops there. ECO_KIND = route then sizes the
+# drivers of the remaining slew misses and the cells of the remaining setup
+# misses on the extracted wires, and reroutes only the nets that changed, in
+# a watched session of the router (flow/eco.tcl); each mode is then read on
+# a new extraction, one corner a session. On this router its route has not
+# yet finished: it stops on pins of unchanged nets that its pin access leaves
+# without an access point (runs/eco_stage.rst).
 ECO_KIND ?= swap
+ECO_SWAP_STAMP := $(call stamp,eco_swap,flow/setup.tcl flow/eco_swap.tcl $(CONSTRAINTS),$(FILL_CELLS))
 ECO_STAMP := $(call stamp,eco,flow/setup.tcl flow/eco.tcl flow/eco_swap.tcl $(CONSTRAINTS),$(FILL_CELLS) $(ECO_KIND))
 ECO_PASSES := extract func shift:fast shift:slow capture:fast capture:slow read:func
+ECO_READS := func:slow func:fast shift:slow shift:fast capture:slow capture:fast
 
-$(FLOW_DIR)/5_eco.odb: $(FLOW_DIR)/5_route.odb $(ECO_STAMP)
-ifeq ($(ECO_KIND),route)
-	$(TWO_CORNERS) $(OPENROAD) flow/eco.tcl $(call log,5_eco)
-else
+$(FLOW_DIR)/5_eco_swap.odb: $(FLOW_DIR)/5_route.odb $(ECO_SWAP_STAMP)
 	rm -f $(FLOW_DIR)/reports/5_eco.txt $(FLOW_DIR)/reports/5_eco_swaps.txt
 	cp $< $@
 	for pass in $(ECO_PASSES); do \
@@ -98,6 +101,18 @@ else
 	  ECO_PASS=$$step ECO_MODE=$$mode ECO_CORNER=$$corner $(TWO_CORNERS) $(OPENROAD) flow/eco_swap.tcl \
 	    $(call log,5_eco_$${step}_$${mode}$${corner}) || exit 1; \
 	done
+
+$(FLOW_DIR)/5_eco.odb: $(FLOW_DIR)/5_eco_swap.odb $(ECO_STAMP)
+ifeq ($(ECO_KIND),route)
+	rm -f $(FLOW_DIR)/reports/5_eco_route.txt
+	$(TWO_CORNERS) THREADS=$(ROUTE_THREADS) $(OPENROAD) flow/eco.tcl $(call log,5_eco_route)
+	for pass in $(ECO_READS); do \
+	  IFS=: read -r mode corner <<< "$$pass"; \
+	  ECO_STAGE=5_eco ECO_SPEF=$(FLOW_DIR)/5_eco_route.spef ECO_PASS=read ECO_MODE=$$mode ECO_CORNER=$$corner \
+	    $(TWO_CORNERS) $(OPENROAD) flow/eco_swap.tcl $(call log,5_eco_read_$${mode}_$$corner) || exit 1; \
+	done
+else
+	cp $< $@
 endif
 
 # Fill, final database, netlist and GDS

@@ -1,10 +1,12 @@
-# ECO on the routed database, repaired on extracted parasitics and rerouted where it changed
-define_corners slow fast
+# ECO with new wires on the swapped routed database: driver sizing for the
+# slew misses and cell sizing for the setup misses, read on the extracted
+# wires at SS, then a detailed route of only the nets that changed.
+# The repair session reads SS alone, since with two corners in one session a
+# generated clock's latency mixes them. Hold is read afterwards, one mode and
+# corner a session, on a new extraction (flow/backend.mk).
 source flow/setup.tcl
-foreach corner {slow fast} {
-  foreach lib $::env([string toupper $corner]_CORNER_LIBS) {
-    read_liberty -corner $corner $lib
-  }
+foreach lib $::env(SLOW_CORNER_LIBS) {
+  read_liberty $lib
 }
 
 # Step times and peak memory
@@ -23,42 +25,22 @@ proc end_step {name} {
 }
 
 proc figures {} {
-  set lines {}
-  foreach corner {slow fast} {
-    lappend lines [format "%s setup_wns %.1f tns %.1f hold_wns %.1f tns %.1f" $corner \
-      [sta::worst_slack -scene $corner -max] [sta::total_negative_slack -scene $corner -max] \
-      [sta::worst_slack -scene $corner -min] [sta::total_negative_slack -scene $corner -min]]
-  }
-  # sta::max_fanout_violation_count crashes in this build (signal 11 in
-  # CheckFanouts), so fanout is left to repair_design and sign-off.
-  lappend lines [format "violations slew %d cap %d fanout not counted" [sta::max_slew_violation_count] \
-    [sta::max_capacitance_violation_count]]
-  return [join $lines \n]
+  return [format "SS setup_wns %.1f tns %.1f slew violations %d cap violations %d" \
+    [sta::worst_slack -max] [sta::total_negative_slack -max] \
+    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
 }
 
-proc extract {path} {
-  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-  write_spef $path
-  foreach corner {slow fast} {
-    read_spef -corner $corner $path
-  }
-}
-
-# The repair session reads the routed database, and the routing session the
+# The repair session reads the swapped database, and the routing session the
 # repaired one that the repair session writes.
 set routing [expr {[info exists ::env(ECO_STEP)] && $::env(ECO_STEP) eq "route"}]
-read_stage [expr {$routing ? "5_eco_repaired" : "5_route"}]
+read_stage [expr {$routing ? "5_eco_repaired" : "5_eco_swap"}]
 set block [ord::get_db_block]
 
 kit_setup
-unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock M4-M7
-set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.25
-set_global_routing_layer_adjustment M2 0.4
+routing_layers
 
 # Constraints
-# This is the only place where the stage reads constraints. A mode added for
-# the repair is read here too.
+# This is the only place where the stage reads constraints.
 set ::clock_tree_built 1
 read_constraints $::env(FLOW_SDC)
 check_constraints $::env(FLOW_SDC)
@@ -66,7 +48,7 @@ end_step setup
 
 # Routing session
 if {$routing} {
-  set report [open $flow_dir/reports/5_eco.txt a]
+  set report [open $flow_dir/reports/5_eco_route.txt a]
   set changed {}
   set names [open $flow_dir/reports/5_eco_nets.txt]
   foreach name [split [string trim [read $names]] \n] {
@@ -83,19 +65,39 @@ if {$routing} {
   }
   end_step "routing setup"
 
-  # Detailed route
+  # Detailed route, one search-and-repair pass at a time. The first pass
+  # routes in the incremental rip-up mode, which takes up only the nets
+  # without wires; the later ones repair markers where they stand (rip-up
+  # mode DRC), with rising marker costs, until none is left or the passes
+  # run out. Arguments: worker size in gcells, offset, maze iterations, DRC
+  # cost, marker cost, fixed-shape cost, marker decay, rip-up mode (0 DRC,
+  # 3 incremental), follow the guides.
+  set passes {
+    {7 0 3 8 0 8 0.95 3 1}
+    {7 -2 8 8 32 8 0.95 0 0}
+    {7 -5 8 8 32 8 0.95 0 0}
+    {7 0 8 16 64 16 0.95 0 0}
+    {7 -1 8 16 64 16 0.95 0 0}
+    {7 -3 8 32 128 32 0.95 0 0}
+    {7 -4 8 32 128 32 0.95 0 0}
+    {7 -6 8 64 256 64 0.95 0 0}
+    {7 -2 8 64 256 64 0.95 0 0}
+    {7 -5 8 64 256 64 0.95 0 0}
+  }
   utl::teeStringBegin
-  detailed_route -output_drc $flow_dir/reports/5_eco_drc.rpt -verbose 1
+  detailed_route -single_step_dr -output_drc $flow_dir/reports/5_eco_drc.rpt -verbose 1
+  set markers {}
+  foreach pass $passes {
+    drt::step_dr {*}$pass
+    lappend markers [drt::detailed_route_num_drvs]
+    utl::report "ECO route pass [llength $markers]: [lindex $markers end] markers"
+    if {[lindex $markers end] == 0} {
+      break
+    }
+  }
+  drt::step_end
   set router [utl::teeStringEnd]
   end_step detailed_route
-
-  set counts [regexp -all -inline {Number of violations = ([0-9]+)} $router]
-  if {![regexp {.*(cpu time = [^\n]*peak = [^\n]*)} $router -> router_line] || ![llength $counts]} {
-    close $report
-    utl::error FLW 21 "the router's log has no violation count or run time"
-  }
-  set first [lindex $counts 1]
-  set last [lindex $counts end]
 
   # Nets whose wires the router changed besides the changed ones
   set disturbed 0
@@ -107,8 +109,7 @@ if {$routing} {
   }
   set rerouted [dict size $changed]
   puts $report "nets rerouted $rerouted changed, $disturbed others touched by the router"
-  puts $report "router violations first iteration $first, final $last"
-  puts $report "router $router_line"
+  puts $report "router markers after each pass: $markers"
   flush $report
 
   check_antennas -report_file $flow_dir/reports/5_eco_antennas.txt
@@ -116,38 +117,40 @@ if {$routing} {
     close $report
     utl::error FLW 22 "nets are left unrouted after the ECO"
   }
+  if {[lindex $markers end] != 0} {
+    close $report
+    utl::error FLW 27 "the ECO route left [lindex $markers end] markers"
+  }
   check_placement -verbose
   check_supplies
   end_step checks
 
-  # An incremental route leaves its first markers near the changed nets and
-  # touches few others. A restart over the whole block reads far more of both.
-  if {$disturbed > $rerouted || $first > 10 * $rerouted} {
+  # An incremental route touches few nets besides the changed ones, the
+  # neighbours of its markers; a restart over the block takes up about
+  # 90,000.
+  if {$disturbed > 20 * $rerouted + 200} {
     close $report
-    utl::error FLW 23 "the detailed route was not incremental: $disturbed other nets touched and $first markers for $rerouted changed nets"
+    utl::error FLW 23 "the detailed route was not incremental: $disturbed other nets touched for $rerouted changed"
   }
 
-  # Figures on fresh parasitics, after the database is written
   write_stage 5_eco
   define_process_corner -ext_model_index 0 X
-  extract $flow_dir/5_eco_after.spef
-  set after [figures]
-  utl::report "after the ECO:\n$after"
-  end_step "extraction after"
-  puts $report "after, extracted\n$after"
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  write_spef $flow_dir/5_eco_route.spef.tmp
+  file rename -force $flow_dir/5_eco_route.spef.tmp $flow_dir/5_eco_route.spef
+  end_step extraction
   puts $report "routing session steps\n[join $step_lines \n]"
   close $report
   exit
 }
 
 # Repair session
-set report [open $flow_dir/reports/5_eco.txt w]
+set report [open $flow_dir/reports/5_eco_route.txt w]
 
 # Clock tree kept
-# Databases routed before the tree was marked carry no flag, so every buffer,
-# inverter and mux that drives a clock net is marked here. Clock gates stay
-# free, because a don't-touch gate stops repair_design on its enable net.
-set kept 0
+# Every buffer, inverter and mux that drives a clock net is marked
+# don't-touch, so that the setup repair leaves the tree as built.
+set kept {}
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} {
     continue
@@ -163,19 +166,18 @@ foreach net [$block getNets] {
     continue
   }
   $inst setDoNotTouch 1
-  incr kept
+  lappend kept $inst
 }
-utl::report "$kept clock tree cells marked don't-touch"
+utl::report "[llength $kept] clock tree cells marked don't-touch"
 
-# Parasitics
-# The kit has one set of extraction rules, so both corners read one SPEF.
-define_process_corner -ext_model_index 0 X
-extract $flow_dir/5_eco_before.spef
+# Parasitics of the routed wires, as the swap ECO extracted them; a swap
+# changes no wire, so they hold for the swapped database.
+read_spef $flow_dir/5_eco.spef
 set before [figures]
-utl::report "extracted, before the ECO:\n$before"
-puts $report "before, extracted\n$before"
+utl::report "before the ECO: $before"
+puts $report "before, extracted: $before"
 flush $report
-end_step extraction
+end_step parasitics
 
 # Cells and their nets as routed
 proc cell_states {block} {
@@ -194,46 +196,146 @@ proc cell_states {block} {
 }
 set routed [cell_states $block]
 
-# Repair
-# The global-route stage's routes are read back, so that the incremental
-# global route of the changed nets sees the usage of all the others.
+# The resizer's moves call the global router's incremental update (a flavour
+# swap crashed in repair_timing without it), so the global-route stage's
+# routes are read back and an incremental global route is opened. It is
+# never closed: closing it rewrote the guides of 55,671 nets for 31 changed
+# ones (see below).
 read_guides $flow_dir/5_1_route.guide
 global_route -start_incremental
 end_step "global route state"
 
-repair_design -slew_margin 10 -cap_margin 10 -verbose
-end_step repair_design
+# Drive strengths of a master's family: same function and flavour, ordered
+# by the drive in the name (x2, x3, x4f, xp67 for 0.67, ...). Masters on the
+# don't-use list are left out.
+proc drive_of {name} {
+  if {![regexp {^(.+)x(p?)([0-9]+)(f?)_ASAP7_75t_(R|L|SL)$} $name -> family point digits fast flavour]} {
+    return ""
+  }
+  set drive [expr {$point eq "p" ? double("0.$digits") : double($digits)}]
+  return [list $family $flavour [expr {$drive + ($fast eq "f" ? 0.01 : 0)}]]
+}
+proc stronger {master} {
+  set own [drive_of [$master getName]]
+  if {$own eq ""} {
+    return {}
+  }
+  lassign $own family flavour drive
+  set found {}
+  foreach lib [[ord::get_db] getLibs] {
+    foreach other [$lib getMasters] {
+      set theirs [drive_of [$other getName]]
+      if {$theirs eq "" || [lrange $theirs 0 1] ne [list $family $flavour] || [lindex $theirs 2] <= $drive} {
+        continue
+      }
+      set cell [get_lib_cells -quiet */[$other getName]]
+      if {$cell eq "" || [get_property $cell dont_use]} {
+        continue
+      }
+      lappend found [list [lindex $theirs 2] [$other getName]]
+    }
+  }
+  return [lmap pair [lsort -real -index 0 $found] {lindex $pair 1}]
+}
 
-repair_timing -setup -hold -setup_margin 5 -hold_margin 5 -verbose
+# Slew: each driver of a net with a load over the limit is sized up, to the
+# smallest drive that brings every load of the net under 90% of its limit,
+# or to the strongest of its family. The report's lines are parsed, and a
+# count that differs from the timer's stops the stage.
+proc slew_violators {} {
+  utl::teeStringBegin
+  report_check_types -max_slew -violators
+  set text [utl::teeStringEnd]
+  set pins {}
+  foreach line [split $text \n] {
+    if {[regexp {^(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+(-[0-9.]+)\s+\(VIOLATED\)} $line -> pin limit slew slack]} {
+      lappend pins $pin $limit
+    }
+  }
+  if {[llength $pins] / 2 != [sta::max_slew_violation_count]} {
+    utl::error FLW 28 "parsed [expr {[llength $pins] / 2}] slew violations, the timer counts [sta::max_slew_violation_count]"
+  }
+  return $pins
+}
+proc net_slew_ok {net limit} {
+  foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+    if {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall]) > 0.9 * $limit} {
+      return 0
+    }
+  }
+  return 1
+}
+set sized {}
+set unfixed {}
+foreach round {1 2} {
+  set nets {}
+  foreach {name limit} [slew_violators] {
+    set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+    if {$pin eq ""} {
+      lappend unfixed "$name (port)"
+      continue
+    }
+    set net [get_nets -of_objects $pin]
+    dict set nets [get_full_name $net] $limit
+  }
+  if {![dict size $nets]} {
+    break
+  }
+  dict for {name limit} $nets {
+    set net [get_nets [string map {[ \\[ ] \\]} $name]]
+    set driver [[sta::sta_to_db_net $net] getFirstOutput]
+    if {$driver eq "NULL" || [lsearch -exact $kept [$driver getInst]] >= 0} {
+      lappend unfixed "$name (no driver, or a clock tree cell)"
+      continue
+    }
+    # The scan-enable tree is don't-touch so that repair leaves its
+    # buffering as designed; a leaf that misses the slew limit is sized here
+    # and stays don't-touch.
+    set inst [$driver getInst]
+    set held [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    set from [[$inst getMaster] getName]
+    set candidates [stronger [$inst getMaster]]
+    foreach master $candidates {
+      replace_cell [$inst getName] $master
+      if {[net_slew_ok $net $limit]} {
+        break
+      }
+    }
+    $inst setDoNotTouch $held
+    if {[llength $candidates]} {
+      lappend sized "[$inst getName] $from -> [[$inst getMaster] getName] for $name"
+    } else {
+      lappend unfixed "$name (driver $from is the strongest)"
+    }
+  }
+}
+puts $report "slew sizing:\n  [join $sized "\n  "]"
+if {[llength $unfixed]} {
+  puts $report "slew left:\n  [join [lsort -unique $unfixed] "\n  "]"
+}
+set after_slew [figures]
+utl::report "after slew sizing: $after_slew"
+puts $report "after slew sizing: $after_slew"
+flush $report
+end_step "slew sizing"
+
+# Setup: sizing and flavour swaps alone, with 5 ps of margin; no buffer is
+# added or removed and no gate cloned, so that only the sized cells' nets
+# change. The timer reads the extracted wires throughout.
+repair_timing -setup -setup_margin 5 -skip_buffering -skip_buffer_removal -skip_gate_cloning \
+  -skip_pin_swap -skip_size_down -verbose
+set repaired [figures]
+utl::report "after setup sizing: $repaired"
+puts $report "after setup sizing, extracted wires of the old layout: $repaired"
+flush $report
 end_step repair_timing
 
-# Endpoints that repair_timing leaves with a hold miss (RSZ-0064) get a delay
-# cell ahead of the register pin, where setup has room for it.
-# The endpoints are named first, because each insertion frees the path ends
-# that find_timing_paths returned (a later get_property on one crashed).
-set endpoints {}
-foreach path [find_timing_paths -path_delay min -group_path_count 200 -slack_max 0] {
-  lappend endpoints [get_full_name [get_property $path endpoint]]
+foreach inst $kept {
+  $inst setDoNotTouch 0
 }
-set units [$block getDbUnitsPerMicron]
-set index 0
-foreach name [lsort -unique $endpoints] {
-  set pin [get_pins -quiet $name]
-  if {$pin eq "" || [get_property $pin slack_max] < 60} {
-    continue
-  }
-  lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
-  insert_buffer -buffer_cell HB1xp67_ASAP7_75t_L -load_pins $pin \
-    -location [list [expr {double($x) / $units}] [expr {double($y) / $units}]] \
-    -buffer_name eco_hold_$index -net_name eco_hold_net_$index
-  incr index
-}
-utl::report "$index hold delay cells inserted by pin"
-set repaired [figures]
-puts $report "after repair, extracted wires and estimated new nets\n$repaired"
-flush $report
 
-# Legalize new and resized cells
+# Legalize sized cells; every cell that kept its master stays where it is.
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -303,8 +405,23 @@ foreach name [lsort [dict keys $changed]] {
 puts $report [format "cells added %d resized %d moved %d removed %d" $added $resized $moved $removed]
 puts $report "nets changed [llength $reroute]"
 
-global_route -end_incremental
-end_step "incremental global route"
+# The incremental global route is not closed. The sized cells keep their places to within a
+# site or two, so each changed net keeps the route guides that the routed
+# database holds, and the router takes up only the nets without wires. An
+# incremental global route (read_guides, global_route -start_incremental and
+# -end_incremental) rewrote the guides of 55,671 nets for 31 changed ones,
+# and the router then took up every net whose guides had changed, over the
+# whole block (runs/eco_stage.rst).
+set unguided {}
+foreach name $reroute {
+  if {![llength [[$block findNet $name] getGuides]]} {
+    lappend unguided $name
+  }
+}
+if {[llength $unguided]} {
+  close $report
+  utl::error FLW 29 "changed nets without route guides: [join $unguided]"
+}
 
 # Every other net must keep its wires. A net loses them when the resizer tries
 # a change on it and takes it back (one in the routed run of 49a1623), and such
@@ -326,6 +443,45 @@ if {[llength $unrouted]} {
   puts $report "unchanged nets without wires, routed too: [join $unrouted]"
   lappend reroute {*}$unrouted
 }
+# Pins without an access point
+# The router stops with DRT-1231 on a pin that its pin access left without
+# an access point, on nets that the ECO did not change too (the flops of
+# u_duplicate_mark.table_way[3] in the first trials, 14 minutes into each).
+# Pin access is run here on the repaired database; every routed net with
+# such a pin loses its wires and is routed with the changed ones.
+pin_access
+set no_access {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$net isSpecial]
+        || [$net getITermCount] + [$net getBTermCount] < 2} {
+      continue
+    }
+    if {![llength [$iterm getPrefAccessPoints]]} {
+      dict lappend no_access [$net getName] "[$inst getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+}
+puts $report "pins without an access point: [join [dict values $no_access]]"
+if {[dict size $no_access] > 200} {
+  close $report
+  utl::error FLW 31 "[dict size $no_access] nets have pins without an access point"
+}
+dict for {name pins} $no_access {
+  set net [$block findNet $name]
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  if {$name ni $reroute} {
+    lappend reroute $name
+  }
+}
+end_step "pin access"
+
 set names [open $flow_dir/reports/5_eco_nets.txt w]
 puts $names [join $reroute \n]
 close $names
@@ -336,31 +492,40 @@ write_stage 5_eco_repaired
 end_step "write repaired database"
 puts $report "repair session steps\n[join $step_lines \n]"
 close $report
+if {[info exists ::env(ECO_REPAIR_ONLY)]} {
+  exit
+}
 
 # Detailed route in a session of its own
-# On a routed database this router can restart over the whole block, which
-# here takes three hours and over 40 GB. The routing session is therefore
-# watched, and stopped once it holds more than route_memory_gb or reports far
-# more markers than there are changed nets, so that the stage fails within
-# minutes. On the routed run of 49a1623 the session held under 5 GB through
-# pin access and track assignment, and a restart passed 16 GB nine minutes
-# into its first iteration.
-set route_memory_gb 12
-set marker_limit [expr {10 * [llength $reroute]}]
+# On a routed database this router has restarted over the whole block
+# (runs/eco_stage.rst), which here takes four hours and 48 GB at 14 threads
+# whose first pass reads 6,851 markers 30% of the way and 22,136 at its end.
+# The routing session is therefore watched, and stopped once it reports more
+# markers than marker_limit, or holds more than route_memory_gb: the
+# machine's 47 GB and part of its swap, since the whole route's first pass
+# held 40 GB. The incremental first pass of 32 changed nets read 892 markers
+# 30% of the way (fifth pass), so a limit of ten a net stopped a route that
+# was not restarting.
+set route_memory_gb 60
+set marker_limit [expr {max(100 * [llength $reroute], 5000)}]
 set ::env(ECO_STEP) route
-set session [open "|openroad -exit -no_init -no_splash -threads $::env(THREADS) [info script] 2>@1" r]
-fconfigure $session -blocking 0 -buffering line
-set session_pid [pid $session]
-set stopped ""
+
+# The router can stop with DRT-1231 on a pin that has no access point, on a
+# net that the ECO did not change. That net then loses its wires too, and
+# the route starts again, up to route_attempts times.
+set route_attempts 6
 
 proc read_session {} {
-  global session stopped marker_limit session_pid
+  global session stopped marker_limit session_pid no_access
   while {[gets $session line] >= 0} {
     puts $line
     if {[regexp {Completing +[0-9]+% with ([0-9]+) violations} $line -> markers]
         && $markers > $marker_limit && $stopped eq ""} {
-      set stopped "$markers markers in the first iteration, more than $marker_limit"
+      set stopped "$markers markers, more than $marker_limit"
       exec kill $session_pid
+    }
+    if {[regexp {DRT-1231\] Pin (\S+) does not have access point} $line -> pin]} {
+      lappend no_access $pin
     }
   }
   if {[eof $session]} {
@@ -382,17 +547,52 @@ proc watch_memory {} {
   after 10000 watch_memory
 }
 
-fileevent $session readable read_session
-watch_memory
-vwait ::session_done
-fconfigure $session -blocking 1
-set failed [catch {close $session} message]
-if {$stopped ne ""} {
-  set report [open $flow_dir/reports/5_eco.txt a]
-  puts $report "detailed route stopped: $stopped"
+for {set attempt 1} {1} {incr attempt} {
+  set no_access {}
+  set stopped ""
+  unset -nocomplain ::session_done
+  set session [open "|openroad -exit -no_init -no_splash -threads $::env(THREADS) [info script] 2>@1" r]
+  fconfigure $session -blocking 0 -buffering line
+  set session_pid [pid $session]
+  fileevent $session readable read_session
+  watch_memory
+  vwait ::session_done
+  fconfigure $session -blocking 1
+  set failed [catch {close $session} message]
+  set report [open $flow_dir/reports/5_eco_route.txt a]
+  if {$stopped ne ""} {
+    puts $report "detailed route attempt $attempt stopped: $stopped"
+    close $report
+    utl::error FLW 24 "the detailed route was not incremental and was stopped: $stopped"
+  }
+  if {!$failed} {
+    close $report
+    break
+  }
+  if {![llength $no_access] || $attempt >= $route_attempts} {
+    puts $report "detailed route attempt $attempt failed: $message"
+    close $report
+    utl::error FLW 25 "the routing session failed: $message"
+  }
+  foreach pin $no_access {
+    set inst [$block findInst [file dirname $pin]]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {\\ {}} [file dirname $pin]]]
+    }
+    if {$inst eq "NULL" || [set iterm [$inst findITerm [file tail $pin]]] eq "NULL"
+        || [set net [$iterm getNet]] eq "NULL"} {
+      close $report
+      utl::error FLW 30 "pin $pin of DRT-1231 not found"
+    }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    lappend reroute [$net getName]
+    puts $report "detailed route attempt $attempt: DRT-1231 on $pin, net [$net getName] loses its wires"
+  }
   close $report
-  utl::error FLW 24 "the detailed route was not incremental and was stopped: $stopped"
-}
-if {$failed} {
-  utl::error FLW 25 "the routing session failed: $message"
+  set names [open $flow_dir/reports/5_eco_nets.txt w]
+  puts $names [join [lsort -unique $reroute] \n]
+  close $names
+  write_stage 5_eco_repaired
 }

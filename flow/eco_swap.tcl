@@ -14,8 +14,10 @@
 #   shift, capture, bist, one corner a session (ECO_CORNER), hold swaps
 #            only, on cells whose func setup slack the func pass wrote down
 #   read     one mode (ECO_MODE) read without change, for the record
-# Each pass reads and writes 5_eco.odb, which make copies from 5_route.odb.
-# Every swap is listed in reports/5_eco_swaps.txt.
+# Each pass reads and writes the database ECO_STAGE (5_eco_swap), which make
+# copies from 5_route.odb; a read pass may name another database and its
+# extraction (ECO_STAGE, ECO_SPEF). Every swap is listed in
+# reports/5_eco_swaps.txt.
 set pass $::env(ECO_PASS)
 set mode [expr {$pass eq "read" ? $::env(ECO_MODE) : ($pass eq "extract" ? "func" : $pass)}]
 set corners [expr {[info exists ::env(ECO_CORNER)] && $::env(ECO_CORNER) ne "" ? [list $::env(ECO_CORNER)] : {slow fast}}]
@@ -32,7 +34,8 @@ foreach corner $corners {
     }
   }
 }
-read_stage 5_eco
+set eco_stage [expr {[info exists ::env(ECO_STAGE)] ? $::env(ECO_STAGE) : "5_eco_swap"}]
+read_stage $eco_stage
 set block [ord::get_db_block]
 set db [ord::get_db]
 kit_setup
@@ -48,7 +51,7 @@ set slvt_limit_pct 24.0
 # ECO_ESTIMATE, for trying the stage on a globally routed database, times on
 # global-route parasitics in place of the extraction.
 set estimate [expr {[info exists ::env(ECO_ESTIMATE)] && $::env(ECO_ESTIMATE) ne ""}]
-set spef $flow_dir/5_eco.spef
+set spef [expr {[info exists ::env(ECO_SPEF)] ? $::env(ECO_SPEF) : "$flow_dir/5_eco.spef"}]
 if {$estimate} {
   if {$pass eq "extract"} {
     exit
@@ -470,4 +473,4 @@ foreach inst [$block getInsts] {
   }
 }
 utl::report "$changed_masters cells of another flavour in this pass"
-write_stage 5_eco
+write_stage $eco_stage

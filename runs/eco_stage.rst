@@ -90,4 +90,83 @@ without the 8 GB cap, on a machine with nothing else routing. Until the route is
 and a whole sign-off run finishes the route as it stands
 (``make signoff FINISH_INPUT=5_route``).
 
+Sizing ECO on the fifth pass
+----------------------------
+
+Flow 26bd94a with ``flow/eco.tcl`` as rewritten at the commit of this
+section, run with ``ECO_KIND=route`` on the swapped routed database of the
+fifth pass (``5_eco_swap.odb``, the same content as the swap ECO's
+``5_eco.odb``), the machine otherwise idle, the router at 14 threads. Logs
+under ``/var/cache/shofar_smd/eco4/logs`` (not committed).
+
+Repair. The session reads SS alone and the swap ECO's extraction of the
+routed wires, which a flavour swap leaves valid. It sizes up the driver of
+each net with a load over the slew limit, to the smallest drive of the same
+family and flavour that brings every load of the net under 90% of the
+limit, and then runs ``repair_timing -setup`` with buffering, buffer
+removal, cloning, pin swaps and downsizing all off, 5 ps of margin. The
+scan-enable tree's one leaf over the limit is sized too and stays
+don't-touch; the clock tree is not touched.
+
+=====================================  ==================  ==================
+figure, SS, extracted wires            before              after sizing
+=====================================  ==================  ==================
+func setup WNS / TNS (ps)              -31.7 / -31.7       +6.9 / 0
+slew violations (pins / nets)          63 / 9              0
+cells resized                          --                  13 (9 for slew, 4 for setup, 2 of them flavour only)
+nets to reroute                        --                  31
+=====================================  ==================  ==================
+
+The nine slew nets are eight synthesis buffers of ten loads over 170 to
+250 um of wire (BUFx2 to BUFx3, BUFx4 or BUFx5) and the scan-enable leaf
+``scan_enable_logic_0_10`` with 24 loads over 333 um (BUFx4 to BUFx10).
+The setup figure is on the old wires; the sized cells moved 1.3 um in all.
+The repair session takes 2 minutes and 3.4 GB. Hold after the sizing was
+not read, since the route never finished.
+
+Route. None of five tries finished:
+
+1. With the incremental global route closed (``global_route
+   -end_incremental``), the guides of 55,671 of the 95,963 nets differed
+   from those of the routed database, compared net by net in two sessions.
+   The router's first pass, in its incremental rip-up mode, ran like a
+   whole first pass (10% at 5 min 23 s and 22.9 GB, 20% at 7 min 5 s and
+   34.1 GB) and stopped with DRT-1231: pin
+   ``u_duplicate_mark.table_way[3].u_table.read_data[61]_reg/SE`` has no
+   access point, on the scan-enable net ``scan_enable_group3_0_164_net``,
+   which the ECO had not changed.
+2. Without any global route, ``repair_timing`` crashed (signal 11 in
+   ``VTSwapSpeedMove``). The stage now opens the incremental global route
+   for the resizer and never closes it, so every net keeps the guides that
+   the routed database holds.
+3. Guides kept: the same DRT-1231 on the same pin, 20% into the first pass
+   (6 min 56 s, 34.1 GB).
+4. ``pin_access`` run in the repair session found no pin of a routed net
+   without a preferred access point, so it does not predict DRT-1231. The
+   stage now destroys the wires of a DRT-1231 pin's net and starts the
+   route again; the second attempt passed that pin and read 892 markers 30%
+   into the first pass (7 min 22 s, 41.3 GB), and the watchdog stopped it
+   at its limit of 10 markers a changed net (500). A whole first pass reads
+   6,851 markers at that point, so the limit is now 100 a net, at least
+   5,000.
+5. The routing session, run by itself on the repaired database of try 4
+   (the first DRT-1231 net already without wires), reached 40% with the
+   same 892 markers (12 min 46 s, 40.5 GB) and stopped with DRT-1231 on
+   ``u_sort_engine.leaf_record[108]_reg/SE``, another scan-enable pin of an
+   unchanged net.
+
+Every DRT-1231 so far is on the SE pin of a scan flop whose net the ECO did
+not touch, and each costs 14 to 20 minutes of pin access, track assignment
+and first pass before it shows; how many more there are is not known. The
+first pass of this router's incremental mode visits the whole block at the
+memory and about the time of a whole first pass (some 30 minutes and 40 GB
+at 14 threads), so a finished ECO route would take about an hour.
+
+The default ECO stays the swap ECO (``ECO_KIND=swap``). The fifth pass's
+sign-off runs on it, with the setup and slew misses that this sizing would
+mend. Next: find the pins that DRT-1231 would stop on before routing, from
+where each routed net's wire meets its pin against the access points of a
+new pin access, and take those nets up with the changed ones; or carry the
+sizing to global route, ahead of a new detailed route.
+
 .. _Full pass b5bbbee: full_pass_b5bbbee.rst

@@ -58,6 +58,7 @@ global route, mild setting      GRT         +5.1        0             -22.1     
 global route, 26bd94a           GRT         -7.2        -7.2          -1.8       0         --     --                `Fifth pass 26bd94a`_
 detailed route, 26bd94a         DRT         -14.9 [2]   -156 [2]      -38.7 [2]  0         0      --                `Fifth pass 26bd94a`_
 swap ECO, 26bd94a               ECO         -30.5 [5]   -2,205 [5]    +5.4 [5]   --        --     --                `Fifth pass 26bd94a`_
+sizing ECO, 26bd94a [10]        ECO         +6.9        0             --         --        --     --                `ECO stage`_
 ==============================  ==========  ==========  ============  =========  ========  =====  ================  ======================
 
 .. _First synthesis: first_synthesis.rst
@@ -84,6 +85,7 @@ swap ECO, 26bd94a               ECO         -30.5 [5]   -2,205 [5]    +5.4 [5]  
 [7] synthesis with the arrays read as memories; stopped during the repair, which had been stuck at this figure for 600 iterations.
 [8] after one repair and the incremental route of its nets; stopped before detailed route, and the step gained a second repair (ce1e183).
 [9] the fourth pass rebuilt from a clean checkout; router markers after eleven passes (3 h 56 min), the route not yet ended at the time of the record.
+[10] SS alone, after sizing 13 cells, on the extracted wires of the routed layout; the route of the 31 changed nets stopped on DRT-1231 in five tries, so the database was not used.
 
 Records that belong to no single row: `scan_enable held low`_ (the case in
 func, its path reports and the buffer tree) and `Worst paths dee010a`_ (each
