@@ -1,7 +1,7 @@
 Early static IR analysis
 ========================
 
-We sized M5 to M9 from a static IR estimate on a floorplan with the macros at
+M5 to M9 were sized from a static IR estimate on a floorplan with the macros at
 their planned sites and the loads assumed below. All figures are early
 estimates and not a sign-off check. The SRAM loads rest on the fakeram views,
 and the cell power is spread evenly instead of coming from a netlist. The
@@ -48,8 +48,8 @@ func     118.0 mW (3 W/mm2 over the whole core)     68 mW       186 mW      266 
 shift    22.2 mW (4 x 5.56 mW)                      0           22.2 mW     32 mA
 =======  =========================================  ==========  ==========  =======
 
-For the functional peak we applied the specification's 3 W/mm2 to the whole
-core and spread it over the 22,810 um2 of rows, which puts 5.2 W/mm2 in the rows. That
+For the functional peak the specification's 3 W/mm2 was applied to the whole
+core and spread over the 22,810 um2 of rows, which puts 5.2 W/mm2 in the rows. That
 is the 19 mA a bump of design review R4 plus the SRAMs on top, so it is on the
 safe side. The SRAMs draw 7 mW per fakeram_256x128, 6 mW per fakeram7_64x256
 and 4 mW per fakeregfile_128x64 at their sites.
@@ -61,7 +61,7 @@ BUFx4 drives every 16 clock pins, and each net carries 1 fF of wire. A group
 shifts once every four ``test_clk`` cycles, so each flop is clocked at
 100 MHz, and random data toggles its output on half of those edges. That gave
 0.397 uW a flop (56% in the flops, 22% in logic, 21% on the clock leaves),
-or 5.56 mW for 14,000 flops. We analysed four times that, as if every flop
+or 5.56 mW for 14,000 flops. Four times that was analysed, as if every flop
 shifted at the full 400 MHz. The bound covers the clock root and a failed
 stagger, and the functional peak still draws eight times more. The shift
 peak is therefore not the binding load here, unlike in the case that
@@ -103,8 +103,8 @@ The first grid failed the budget, and the script exits with an error then::
    DROP func VSS 16.90 mV 2.41 % at load_911 (7.6410, 4.8600)
    OVER BUDGET (2.0 %): func VDD, func VSS
 
-The flow's floorplan stage then worked on a development netlist, and we ran
-the same analysis on a copy of its database (die 285.12 x 144.72 um, the
+The flow's floorplan stage then worked on a development netlist, and the same analysis
+was run on a copy of its database (die 285.12 x 144.72 um, the
 flow's own macro sites, the chosen grid). Both loads stay within the budget,
 but ``VDD`` keeps only 0.09% of margin, in the north-east corner, which lies
 19.7 um beyond the last bump row on this taller outline::
@@ -118,8 +118,8 @@ but ``VDD`` keeps only 0.09% of margin, in the north-east corner, which lies
 Cause and fix
 -------------
 
-To find where the drop of the first grid came from, we set one group of
-layers to almost no resistance at a time (with six feed points a pad, where
+To find where the drop of the first grid came from, one group of
+layers at a time was set to almost no resistance (with six feed points a pad, where
 the first grid read 2.69% on ``VDD``). Without M8, M9 and V8 the ``VDD`` drop
 fell to 1.04%, without M5 to M7 to 0.67%, and without M1 to M4 and their vias
 to 1.99%. The lateral spread from the bumps on M8 and M9 was the largest
@@ -132,7 +132,7 @@ macros (1.95% to 1.55% with six points a pad). The rest came from M7, where
 the full 0.544 um width at 5.4 um beat both a narrower strap (run 3) and a
 sparser one (run 4), since M6 then carries the current further. A wider M6
 (run 6) bought 0.05% for another 5% of M6 tracks, and M6 carries the
-east-west buses, so we kept it at 0.288 um.
+east-west buses, so it stays at 0.288 um.
 
 Both worst points of the chosen grid are in corners whose nearest bump
 carries the other net (the north-east corner for ``VDD``, the south-west

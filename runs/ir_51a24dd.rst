@@ -45,7 +45,7 @@ The check's lines::
 Worst region
 ------------
 
-We binned the 764,012 points of each ``voltage.csv`` into 40 um tiles. The
+The 764,012 points of each ``voltage.csv`` were binned into 40 um tiles. The
 VDD drop peaks in the north-east tile (x 280 to 320 um, y 120 to 160 um),
 over the four table macros, 14.2 mV there against 12.6 mV in the tile west
 of it. The table macros draw 4 mW each on 281 um2, and the nearest VDD bump

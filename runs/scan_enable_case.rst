@@ -13,8 +13,8 @@ Does a held enable stop the clock?
 The old note in the scan-select constraints said that a constant enable would
 stop ``core_clk`` at the group gates. With ``scan_enable`` at 0 every group
 gate has ``ENA`` at 1, and the ICG's ``GCLK`` is ``CLK`` ANDed with the output
-of its internal latch, so logically the clock passes. We read what OpenROAD's
-timer does with it on the clock-tree database of 7b45528
+of its internal latch, so logically the clock passes. What OpenROAD's
+timer does with it was read on the clock-tree database of 7b45528
 (``build/flow_next/4_cts.odb``), in one session with and one without
 ``set_case_analysis 0 [get_ports scan_enable]``, reporting the setup and hold
 paths into ``u_binner.u_bucket_stage.u_datapath.burst[1303]_reg``, a register
@@ -27,7 +27,7 @@ behind ``u_shift_phase.u_group_gate_1``::
 
 So OpenROAD's timer passes no clock edge through an ICG whose enable is held
 at 1, and the registers behind it drop out of its timing. Sign-off times
-them. We ran its slack and clocks checks in func alone on the final layout
+them. Its slack and clocks checks were run in func alone on the final layout
 of 49a1623 with the case in place (a scratch configuration holding only the
 func mode, ``--only slack,clocks``). Its worst setup path is clocked through
 both a group gate and the gates below it::
@@ -57,7 +57,7 @@ The flow's own sessions drop the case again as the SDC sets it
 (``open_clock_gates`` in ``flow/setup.tcl``, called from ``read_constraints``
 before the SDC measures the mean register arrival), and do the same with a
 ``test_mode`` case of 1, which holds every functional gate's SE at 1 in shift
-and capture. We first moved the cases onto the loads instead (the SE pins of
+and capture. The cases were first moved onto the loads instead (the SE pins of
 the scan flops, the clock mux selects). That failed twice: with the port also
 cut by a false path, placement stopped on 19,534 SE pins reported as
 unconstrained endpoints, and without it the SE pins were still timed from
