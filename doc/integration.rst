@@ -115,19 +115,21 @@ scan leaves the registers in an arbitrary state. In function and memory BIST
 The block balances its tree so that every register lies within 50 ps of
 the mean ``core_clk`` arrival. The top balances its own tree to the clock
 pins against the insertion delay below, which the Liberty views also carry.
-These are the register arrivals of the third pass's routed block (flow
-51a24dd), timed with sign-off's SPEF of each corner:
+These are the register arrivals of the fifth pass's final database (flow
+26bd94a, swap ECO), from the project's clock figures on extracted wires with
+each corner's libraries:
 
 =============  ======  ======================  ======================  ======================
 clock          sinks   SS min/mean/max (ps)    TT min/mean/max (ps)    FF min/mean/max (ps)
 =============  ======  ======================  ======================  ======================
-``core_clk``   18,947  532.3 / 560.6 / 587.4   390.5 / 412.1 / 435.2   309.6 / 329.2 / 350.4
-``ring_clk``   376     173.2 / 176.7 / 179.7   122.9 / 126.2 / 128.8   94.7 / 97.9 / 100.3
+``core_clk``   18,947  534.4 / 562.8 / 601.2   392.6 / 413.8 / 445.5   313.1 / 330.6 / 358.8
+``ring_clk``   376     171.2 / 173.9 / 175.9   121.9 / 124.4 / 126.3   94.3 / 96.8 / 98.7
 =============  ======  ======================  ======================  ======================
 
 In shift and capture ``test_clk`` reaches the core registers through the
-clock muxes at 596.6 ps on average at SS, 36 ps after ``core_clk`` does, and
-the ring registers at 644.0 ps.
+clock muxes at 593.5 ps on average at SS (436.1 ps at TT, 347.5 ps at FF),
+about 30 ps after ``core_clk`` does, and the ring registers at 641.4 ps
+(452.8 ps, 348.4 ps).
 
 Resets
 ------

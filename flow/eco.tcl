@@ -39,6 +39,16 @@ set block [ord::get_db_block]
 kit_setup
 routing_layers
 
+# Parasitics of the routed wires, as the swap ECO extracted them; a swap
+# changes no wire, so they hold for the swapped database. They are read
+# ahead of the constraints, because at_mean_arrival picks the port budgets'
+# reference register from the arrivals at the time the SDC is read. Read the
+# other way round, the reference sat about 35 ps off sign-off's, and the
+# flow missed the -29 ps input paths of the fifth pass's sign-off.
+if {!$routing} {
+  read_spef $flow_dir/5_eco.spef
+}
+
 # Constraints
 # This is the only place where the stage reads constraints.
 set ::clock_tree_built 1
@@ -170,9 +180,7 @@ foreach net [$block getNets] {
 }
 utl::report "[llength $kept] clock tree cells marked don't-touch"
 
-# Parasitics of the routed wires, as the swap ECO extracted them; a swap
-# changes no wire, so they hold for the swapped database.
-read_spef $flow_dir/5_eco.spef
+# Figures before
 set before [figures]
 utl::report "before the ECO: $before"
 puts $report "before, extracted: $before"

@@ -117,6 +117,13 @@ cells resized                          --                  13 (9 for slew, 4 for
 nets to reroute                        --                  31
 =====================================  ==================  ==================
 
+Note that this repair read the SDC before the SPEF, so that the port
+budgets' reference register was chosen on unextracted arrivals. Sign-off of
+the same database later read -29.0 ps on 141 endpoints behind the input
+``stage_out_tready``, which this reading did not show, and +4.1 ps on the
+output that it took for the worst (`Sign-off of the fifth pass`_). The
+stage now reads the SPEF first, and the sizing must be run again.
+
 The nine slew nets are eight synthesis buffers of ten loads over 170 to
 250 um of wire (BUFx2 to BUFx3, BUFx4 or BUFx5) and the scan-enable leaf
 ``scan_enable_logic_0_10`` with 24 loads over 333 um (BUFx4 to BUFx10).
@@ -170,3 +177,4 @@ new pin access, and take those nets up with the changed ones; or carry the
 sizing to global route, ahead of a new detailed route.
 
 .. _Full pass b5bbbee: full_pass_b5bbbee.rst
+.. _Sign-off of the fifth pass: signoff_26bd94a.rst

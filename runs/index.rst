@@ -59,6 +59,7 @@ global route, 26bd94a           GRT         -7.2        -7.2          -1.8      
 detailed route, 26bd94a         DRT         -14.9 [2]   -156 [2]      -38.7 [2]  0         0      --                `Fifth pass 26bd94a`_
 swap ECO, 26bd94a               ECO         -30.5 [5]   -2,205 [5]    +5.4 [5]   --        --     --                `Fifth pass 26bd94a`_
 sizing ECO, 26bd94a [10]        ECO         +6.9        0             --         --        --     --                `ECO stage`_
+sign-off, 26bd94a [11]          final       -29.0       -1,986        +5.4       --        0      14,493            `Sign-off 26bd94a`_
 ==============================  ==========  ==========  ============  =========  ========  =====  ================  ======================
 
 .. _First synthesis: first_synthesis.rst
@@ -75,6 +76,7 @@ sizing ECO, 26bd94a [10]        ECO         +6.9        0             --        
 .. _Closure pass 51a24dd: closure_51a24dd.rst
 .. _Closure pass 87c4299: closure_87c4299.rst
 .. _Fifth pass 26bd94a: closure_26bd94a.rst
+.. _Sign-off 26bd94a: signoff_26bd94a.rst
 
 [1] before the tree stage's repair; the ECO of 2fef320 failed on its own SPEF (STA-1670).
 [2] placement parasitics on the routed database.
@@ -85,7 +87,8 @@ sizing ECO, 26bd94a [10]        ECO         +6.9        0             --        
 [7] synthesis with the arrays read as memories; stopped during the repair, which had been stuck at this figure for 600 iterations.
 [8] after one repair and the incremental route of its nets; stopped before detailed route, and the step gained a second repair (ce1e183).
 [9] the fourth pass rebuilt from a clean checkout; router markers after eleven passes (3 h 56 min), the route not yet ended at the time of the record.
-[10] SS alone, after sizing 13 cells, on the extracted wires of the routed layout; the route of the 31 changed nets stopped on DRT-1231 in five tries, so the database was not used.
+[10] SS alone, after sizing 13 cells, on the extracted wires of the routed layout, with the SDC read before the SPEF (so not sign-off's port reference); the route of the 31 changed nets stopped on DRT-1231 in five tries, so the database was not used.
+[11] sign-off's slack check, the worst of every mode at SS, TT and FF: setup in func and bist at SS, hold at FF.
 
 Records that belong to no single row: `scan_enable held low`_ (the case in
 func, its path reports and the buffer tree) and `Worst paths dee010a`_ (each

@@ -8,72 +8,59 @@ pairs and sent out east with the losers' indices. The memory channel's 528-bit
 read bus passes through the block in exactly two cycles. The die carries two
 copies, one per channel.
 
-![routed block, third pass (flow 51a24dd, ECO e4136b1)](runs/5_route_51a24dd.png)
+![final block, fifth pass (flow 26bd94a, swap ECO)](runs/6_final_26bd94a.png)
 
 The block is **not signed off**. The last whole sign-off is that of the
-third pass (RTL 4942da7, flow 51a24dd, swap ECO e4136b1; `make signoff` at
-51436ec): SIGNOFF FAIL for both loads, 22 checks passed in each, record in
-`runs/signoff.csv`. Setup and hold are met in every mode and corner (worst
-+3.6 ps and +5.6 ps), and clocks, crossings, routing, DRC, LVS, equivalence,
-gate simulation and IR drop pass. Two sign-off checks failed, and their
-causes are now found and fixed in the flow (runs, closure pass 87c4299):
+fifth pass (RTL 4942da7, flow 26bd94a with its swap ECO; `make signoff` at
+0cc5ee3): SIGNOFF FAIL for both loads, 24 checks passed in each, and every
+own check passes (runs, sign-off of the fifth pass; `runs/signoff.csv`).
+Hold is met in every mode and corner (+5.4 ps), and the RTL comparison,
+crossings, routing, DRC, LVS, equivalence, gate simulation and IR drop pass.
+Three classes stay open:
 
-- `rtl`: 50 registers of the duplicate marker's output FIFO differed from
-  the RTL, because synthesis named the flops of two one-bit arrays by packed
-  bit, in reverse of their addresses. 87c4299 renames them by address, and
-  `signoff run --only rtl` passes on a floorplan of the new netlist.
-- signal slew: 62 pins over 0.32 ns at SS, worst 508.8 ps, at the far loads
-  of long synthesis-buffer nets that the repair at global route passed on its
-  estimate. a9206cb repairs there with a 30% slew margin.
+- setup in func and bist at SS, -29.0 ps on 141 endpoints behind the input
+  `stage_out_tready`. The flow's sizing ECO read its SDC before its SPEF
+  and so took the port budgets from another reference register, which hid
+  these paths from it. `flow/eco.tcl` now reads the SPEF first.
+- signal slew, 63 pins over 0.32 ns at SS (worst 394.4 ps) on nine nets. A
+  sizing ECO mends them and setup on the extracted wires, but this router
+  did not finish the route of its 31 changed nets (DRT-1231 on unchanged
+  scan-enable pins), so the release flow keeps the swap ECO
+  (`runs/eco_stage.rst`).
+- clock slew at TT, 5 pins at 62.4 ps against 60, the loads of one gated
+  leaf of 48 um.
 
-The fourth pass (flow 87c4299 with ce1e183), which carries both fixes, met
-placement with no negative slack and ended global route with no overflow,
--4.2 ps at SS on one endpoint and -1.8 ps of hold at FF on another, against
--10.5 ps in the third pass. Rebuilt from a clean checkout, its detailed
-route converged slowly (83 router markers after eleven passes and 3 h 56
-min) and was lost with its machine. The fifth pass (26bd94a) keeps more of
-M2 and M3 free at global route and is otherwise the fourth: no overflow,
--7.2 ps at SS on one endpoint and -1.8 ps of hold at FF, and its detailed
-route ended clean after ten passes (3 h 57 min), its last markers in one
-spot of the binner beside the pass-through column (runs, fifth pass
-26bd94a). Its swap ECO met hold in every mode (+5.4 ps at FF) but left func
-at -30.5 ps at SS (TNS -2.2 ns) and 63 pins over the slew limit, read on the
-extracted wires: this pass does not close setup or slew. No sign-off has run
-on the fourth or fifth pass.
-The project's clock figures, open after the third pass, were wrong in the
-check itself, which timed the routed block without its wires; with them the third pass meets
-the bar (4c80a12). The functional IR drop, 2.03%, is under the 2.4% limit
-but over the 2.0% design budget.
-
-`signoff/pending` lists every open item with its figure and cause.
+The functional IR drop, 2.02%, is under the 2.4% limit but over the 2.0%
+design budget. `signoff/pending` lists every open item with its figure and
+cause.
 
 | target | bar | measured | run, commit | state |
 |---|---|---|---|---|
-| sort throughput | at most 538 cycles a pass | 522 (2,612 cycles, 5 passes) | signoff bench, third-pass sign-off (e4136b1) | met |
+| sort throughput | at most 538 cycles a pass | 522 (2,612 cycles, 5 passes) | signoff bench, fifth-pass sign-off (0cc5ee3) | met |
 | ingest | at least 98% | 99.2% | same | met |
 | pass-through latency | exactly 2 cycles | 2 | same | met |
 | bench and coverage | every run passes, 90% of lines and branches | 17 of 17 bench items, coverage 3 of 3 | same | met |
 | mutants | 26 of 30, 14 of 20 in control | pass (one survivor, a staging macro's BIST address bit inverted: March C- gives the same result under any fixed reordering of words) | same | met |
 | equivalence, gate simulation | final netlist equal to the synthesised one; every run on the netlists | equiv 6 of 6, gatesim 24 of 24 | same | met |
-| final netlist against the RTL | rtl check | third pass: 50 registers of the duplicate marker's output FIFO differ; a floorplan of the renamed netlist (87c4299) passes 6 of 6 items | third-pass sign-off (e4136b1); runs, closure pass 87c4299 | open, fix awaiting a whole run |
-| crossings | every crossing listed and of its scheme | all pass; the lockup after a synchronizer's first stage is gone | same | met |
-| setup, every mode, SS/TT/FF | slack at least 0 | met, worst +3.6 ps; flow's own reading after the ECO +3.6 ps func at SS | same; runs, closure pass 51a24dd | met |
-| hold, every mode and corner | slack at least 0 | met, worst +5.6 ps; flow's own reading +7.0 ps func at FF, +5.8 ps shift at FF | same | met |
-| port-register skew, clock slew | sign-off clocks check | clocks check passes (33 items) in both loads | same | met |
-| signal slew | at most 0.32 ns | 62 pins over at SS, worst 508.8 ps | third-pass sign-off (e4136b1) | open, fix a9206cb awaiting a whole run |
+| final netlist against the RTL | rtl check | every item passes; the check fails only on its pending row, now removed | same | met |
+| crossings | every crossing listed and of its scheme | 12 of 12 | same | met |
+| setup, every mode, SS/TT/FF | slack at least 0 | func and bist at SS -29.0 ps, 141 endpoints, TNS -1.99 ns; TT +61.1 ps, FF +104.2 ps; test modes met | same | open |
+| hold, every mode and corner | slack at least 0 | met, worst +5.4 ps at FF | same | met |
+| port-register skew, clock slew | sign-off clocks check | 28 of 32 items; 5 clock pins at 62.4 ps at TT (bar 60) | same | open |
+| signal slew | at most 0.32 ns | 63 pins over at SS, worst 394.4 ps; 5 over at TT | same | open |
 | routing, DRC, LVS, antennas | clean | router 0 markers, sign-off routing passes; DRC 0 judged markers on 109 of 544 windows; LVS passes | same | met |
-| IR drop, functional peak | at most 2.4% (design budget 2.0%) | 2.03% VDD (14.2 mV), 1.62% VSS, with the SRAMs' 68 mW added (estimate); runs/ir_51a24dd.rst | third-pass sign-off (e4136b1) | met (budget missed) |
-| IR drop, shift peak | at most 2.4% | 0.30% VDD (2.1 mV), 0.23% VSS | same, shift load | met |
-| SLVT share | at most 25% of cells | 1.36% (1,275 of 93,714) | own check, third-pass final netlist | met |
-| merge compare and select | one cycle, no exception | 3 nodes single-cycle, worst compare slack +14.5 ps with extracted wires | own check on the third pass's database, 4c80a12 | met |
-| 16 chains within 2%, lockups | own scan shift simulation | 16 chains of 1,207 to 1,208 flops, 341 lockups; shift passes (spread 0.08%) | same | met |
+| IR drop, functional peak | at most 2.4% (design budget 2.0%) | 2.02% VDD (14.2 mV), 1.72% VSS, with the SRAMs' 68 mW added (estimate) | same | met (budget missed) |
+| IR drop, shift peak | at most 2.4% | 0.30% VDD (2.1 mV), 0.26% VSS | same, shift load | met |
+| SLVT share | at most 25% of cells | 0.97% (912 of 93,799) | own check, same run | met |
+| merge compare and select | one cycle, no exception | 3 nodes single-cycle, worst compare slack +13.3 ps | same | met |
+| 16 chains within 2%, lockups | own scan shift simulation | 16 chains of 1,207 to 1,208 flops; shift passes (spread 0.08%) | same | met |
 | memory BIST on all 12 SRAMs | own simulation through the ring | passes, and fails as it must with one stuck bit | same | met |
 | no unknown control output after reset | own four-state run | passes on the RTL and the final netlist | same | met |
 | no unknown captured bit | own four-state capture run | 19,315 bits, none unknown | same | met |
-| skew and insertion | own clock figures | core_clk 532.3 / 560.6 / 587.4 ps at SS, 28.3 ps off the mean (bar 50); test_clk 28.3 ps (bar 125) | own check on the third pass's database, 4c80a12 | met |
-| interface document | ports of the final netlist as in the interface document | 42 ports, 2,054 bits, as documented | own check on the third pass's netlist, 0b44f66 | met |
-| utilization | reported | 55.05% of the core | same | -- |
-| hand-off views | GDS, LEF, netlist, SPEF per corner, Liberty per mode (func, shift, capture) and corner, SDC per mode | built by `make views` on a copy of the third pass; `make check-views` passes (19 views) | third-pass final database | met |
+| skew and insertion | own clock figures | core_clk 534.4 / 562.8 / 601.2 ps at SS, 38.4 ps off the mean (bar 50); test_clk 38.4 ps (bar 125) | same | met |
+| interface document | ports of the final netlist as in the interface document | 42 ports, 2,054 bits, as documented | same | met |
+| utilization | reported | 55.22% of the core | same | -- |
+| hand-off views | GDS, LEF, netlist, SPEF per corner, Liberty per mode (func, shift, capture) and corner, SDC per mode | built by `make signoff` on the fifth pass; `make check-views` passes (19 views) | fifth-pass final database | met |
 
 Figures that rest on the fakeram views (SRAM timing and power) are estimates.
 
@@ -104,7 +91,7 @@ make views       # hand-off views in build/flow/views; make check-views reads th
 
 On 15 cores and 47 GB (fifth pass, 26bd94a), an empty build folder reaches
 global route in about 1 h 25 min at eight threads, and the detailed route
-takes about 4 h at fourteen, with a peak of 47.8 GB; the ECO, finishing and
-views add about 45 min and the sign-off about 2 h 25 min. Stages rerun only
+takes about 4 h at fourteen, with a peak of 47.8 GB; the swap ECO, finishing
+and views add about 30 min and the sign-off about 1 h 20 min. Stages rerun only
 when the content of their inputs changes, so a build folder that outlives
 the checkout is reused.
