@@ -122,7 +122,10 @@ budgets' reference register was chosen on unextracted arrivals. Sign-off of
 the same database later read -29.0 ps on 141 endpoints behind the input
 ``stage_out_tready``, which this reading did not show, and +4.1 ps on the
 output that it took for the worst (`Sign-off of the fifth pass`_). The
-stage now reads the SPEF first, and the sizing must be run again.
+stage now reads the SPEF first. Its repair session alone
+(``ECO_REPAIR_ONLY=1``) then reads -27.1 ps (TNS -1.73 ns) and 63 slew pins
+before, and +6.5 ps with no slew pin after sizing 17 cells, with 39 nets to
+route, on the old wires.
 
 The nine slew nets are eight synthesis buffers of ten loads over 170 to
 250 um of wire (BUFx2 to BUFx3, BUFx4 or BUFx5) and the scan-enable leaf
@@ -168,6 +171,14 @@ and first pass before it shows; how many more there are is not known. The
 first pass of this router's incremental mode visits the whole block at the
 memory and about the time of a whole first pass (some 30 minutes and 40 GB
 at 14 threads), so a finished ECO route would take about an hour.
+
+A lead on DRT-1231: on the first pin, the new pin access puts the SE pin's
+one preferred access point at (283.293, 115.407) um on M1, while the routed
+wire meets the pin with a via at (283.293, 115.515) um, so the router finds
+no access point where the existing wire lands. On the second pin no via of
+the net lies inside the pin's box at all. Both were read from the repaired
+database with ``odb::dbWireDecoder``; a check over every routed pin was not
+written.
 
 The default ECO stays the swap ECO (``ECO_KIND=swap``). The fifth pass's
 sign-off runs on it, with the setup and slew misses that this sizing would
