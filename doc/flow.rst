@@ -162,7 +162,7 @@ two masters' outlines and pin shapes before each swap and refuses any other.
 Clock gates, macros and the clock tree's cells are never swapped; the
 ``scan_enable`` tree, kept from resizing and buffering, may change flavour.
 Its sessions share one extraction (``5_eco.spef``, written by the first) and
-each writes ``5_eco.odb`` in turn:
+each writes ``5_eco_swap.odb`` in turn, which becomes ``5_eco.odb``:
 
 - ``func`` at SS and FF together: ``repair_timing -setup`` with the flavour
   swap as its only move (no buffering, sizing, cloning or pin swaps), a
@@ -181,20 +181,28 @@ Every session checks that no cell moved and no pin changed its net
 figures of each session in ``reports/5_eco.txt``. What a swap cannot repair
 stays for sign-off to show.
 
-``route`` runs ``eco.tcl``: repair with new and resized cells, then a
-detailed route of the changed nets. The repair session keeps the tree's
-buffers from repair, reads the extraction per corner, runs ``repair_design``
-and then ``repair_timing`` with 5 ps margins on setup and hold, and gives any
-endpoint that ``repair_timing`` leaves with a hold miss (RSZ-0064) a delay
-cell in front of its pin. The unchanged cells are locked, so that the
-legalizer moves only new and resized ones, and the wires of every net on a
-changed cell are destroyed and listed in ``reports/5_eco_nets.txt``. The
-routing session then routes those nets. It is watched, and the stage fails
-when the router works on far more than the changed nets (FLW-0023,
-FLW-0024) or when unchanged nets have lost their wires before it starts
-(FLW-0020). On this OpenROAD the detailed route of a routed block restarts
-over the whole block even for six changed nets, so this kind stops itself
-(runs, ECO stage).
+``route`` runs the swap sessions and then ``eco.tcl``, which sizes cells
+and reroutes the nets on them. Its repair session reads SS alone, and the
+extraction ahead of the SDC, since ``at_mean_arrival`` picks the port
+budgets' reference register from the arrivals known when the SDC is read.
+It sizes up the driver of each net with a load over the slew limit, to the
+smallest drive of its family that brings every load under 90% of the limit,
+and runs ``repair_timing -setup`` with sizing and flavour swaps as its only
+moves. The clock tree is kept, and the ``scan_enable`` tree's leaves may be
+sized. The unchanged cells are locked around legalization, the wires of
+every net on a changed cell are destroyed and listed in
+``reports/5_eco_nets.txt``, and every net keeps the route guides of the
+routed database, since closing an incremental global route rewrote over half
+of them. The routing session routes in single passes, the first in the
+router's incremental rip-up mode and the rest on markers only. A pin that
+the router stops on for want of an access point (DRT-1231) has its net's
+wires destroyed, and the route starts again. The session is watched, and the
+stage fails when the router reports far more markers than a repair of the
+changed nets would (FLW-0024), touches many other nets (FLW-0023), or when
+unchanged nets have lost their wires before it starts (FLW-0020). Each mode
+is then read on a new extraction, one corner a session. On this OpenROAD the
+route has not finished: its first pass visits the whole block and stops on
+DRT-1231 at scan-enable pins of unchanged nets (runs, ECO stage).
 
 Finishing
 ---------
