@@ -144,6 +144,10 @@ and M7 were under a fifth full (runs, fifth pass 26bd94a).
 
 Timing is repaired on global-route parasitics, each repair followed by
 detailed placement and an incremental global route of the nets that moved.
+The SDC is read again once those parasitics exist, because
+``at_mean_arrival`` picks the port budgets' reference register from the
+arrivals known when it is read; read on ideal wires, the reference sat
+about 35 ps off sign-off's (runs, sign-off of the fifth pass).
 Detailed routing is run only once global routing shows no overflow and
 timing is close to met. The technology LEF has no antenna rules and the kit
 has no diode cell, so ``check_antennas`` runs for the record after each

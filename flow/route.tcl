@@ -37,6 +37,12 @@ if {$::env(ROUTE_STEP) eq "global"} {
   global_route -congestion_iterations 50 -verbose \
     -congestion_report_file $flow_dir/reports/5_1_congestion.rpt
   estimate_parasitics -global_routing
+
+  # at_mean_arrival picks the port budgets' reference register from the
+  # arrivals known when the SDC is read, so the SDC is read again on these
+  # parasitics. Read before them, the reference sat about 35 ps off
+  # sign-off's in the fifth pass, which hid -29 ps input paths.
+  read_constraints $::env(FLOW_SDC)
   utl::report "before repair:"
   report_worst_slack -max
   report_worst_slack -min

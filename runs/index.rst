@@ -60,6 +60,7 @@ detailed route, 26bd94a         DRT         -14.9 [2]   -156 [2]      -38.7 [2] 
 swap ECO, 26bd94a               ECO         -30.5 [5]   -2,205 [5]    +5.4 [5]   --        --     --                `Fifth pass 26bd94a`_
 sizing ECO, 26bd94a [10]        ECO         +6.9        0             --         --        --     --                `ECO stage`_
 sign-off, 26bd94a [11]          final       -29.0       -1,986        +5.4       --        0      14,493            `Sign-off 26bd94a`_
+global route, SDC read again    GRT         +5.0        0             +10.0      0         --     --                `Sign-off 26bd94a`_
 ==============================  ==========  ==========  ============  =========  ========  =====  ================  ======================
 
 .. _First synthesis: first_synthesis.rst

@@ -57,8 +57,27 @@ arrivals. They found the output ``stage_out_tdata[14]`` the worst (-31.7 ps,
 which sign-off reads at +4.1 ps) and missed these input paths. Read in the
 other order on the same swapped database at SS, the flow gives -27.1 ps on
 ``stage_out_tdata[98]_reg/D`` and TNS -1.73 ns, within 2 ps of sign-off.
-``flow/eco.tcl`` now reads the SPEF first. The global-route stage still reads
-its SDC before it has parasitics, which the next pass must change.
+``flow/eco.tcl`` now reads the SPEF first.
+
+The global-route stage read its SDC before it had parasitics too, and
+repaired against the same stale reference. ``flow/route.tcl`` now reads the
+SDC again once global route has estimated them. Tried on a copy of the fifth
+pass's clock-tree database (``/var/cache/shofar_smd/exp/grtB``, eight
+threads, 30 minutes), the stage's first repair then works on the
+``stage_out_tdata`` registers behind ``stage_out_tready`` and ends as
+follows, in the stage's own two-corner reading:
+
+=========================  ====================  ====================
+figure                     fifth pass            SDC read again
+=========================  ====================  ====================
+SS setup WNS / TNS (ps)    -7.2 / -7.2           +5.0 / 0
+FF hold WNS (ps)           -1.8                  +10.0
+overflow                   0                     0
+design area (um2)          27,678                27,658
+=========================  ====================  ====================
+
+The test modes were not read on it, and the fix still needs a new detailed
+route (about 4 hours) before sign-off can show it.
 
 Clock slew
 ----------

@@ -21,7 +21,9 @@ Three classes stay open:
 - setup in func and bist at SS, -29.0 ps on 141 endpoints behind the input
   `stage_out_tready`. The flow's sizing ECO read its SDC before its SPEF
   and so took the port budgets from another reference register, which hid
-  these paths from it. `flow/eco.tcl` now reads the SPEF first.
+  these paths from it, and global route had done the same. Both now read
+  their parasitics first; global route then ends at +5.0 ps with no
+  overflow on a copy of the fifth pass, which needs a new detailed route.
 - signal slew, 63 pins over 0.32 ns at SS (worst 394.4 ps) on nine nets. A
   sizing ECO mends them and setup on the extracted wires, but this router
   did not finish the route of its 31 changed nets (DRT-1231 on unchanged
