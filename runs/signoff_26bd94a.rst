@@ -77,7 +77,10 @@ design area (um2)          27,678                27,658
 =========================  ====================  ====================
 
 The test modes were not read on it, and the fix still needs a new detailed
-route (about 4 hours) before sign-off can show it.
+route (about 4 hours) before sign-off can show it. The mode passes of
+``flow/mode_repair.tcl`` (after the tree, and the read-only passes after
+global route) still read their SDC before their parasitics; they are
+unchanged and untested in this respect.
 
 Clock slew
 ----------
