@@ -22,12 +22,12 @@ Three classes stay open:
   `stage_out_tready`. The flow's sizing ECO read its SDC before its SPEF
   and so took the port budgets from another reference register, which hid
   these paths from it, and global route had done the same. Both now read
-  their parasitics first; global route then ends at +5.0 ps with no
-  overflow on a copy of the fifth pass, which needs a new detailed route.
+  the SDC with parasitics in place. Global route then ends at +5.0 ps with
+  no overflow on a copy of the fifth pass, which needs a new detailed route.
 - signal slew, 63 pins over 0.32 ns at SS (worst 394.4 ps) on nine nets. A
   sizing ECO mends them and setup on the extracted wires, but this router
-  did not finish the route of its 31 changed nets (DRT-1231 on unchanged
-  scan-enable pins), so the release flow keeps the swap ECO
+  did not finish the route of its changed nets (DRT-1231 on unchanged
+  scan-enable pins), so the default flow keeps the swap ECO
   (`runs/eco_stage.rst`).
 - clock slew at TT, 5 pins at 62.4 ps against 60, the loads of one gated
   leaf of 48 um.
