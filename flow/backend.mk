@@ -52,7 +52,7 @@ $(FLOW_DIR)/4_cts.odb: $(FLOW_DIR)/4_1_cts.odb
 	done
 
 # Routing
-ROUTE_STAMP := $(call stamp,route,flow/setup.tcl flow/route.tcl flow/mode_repair.tcl $(CONSTRAINTS),\
+ROUTE_STAMP := $(call stamp,route,flow/setup.tcl flow/route.tcl flow/slew_sizing.tcl flow/mode_repair.tcl $(CONSTRAINTS),\
   $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(GRT_ADJUST) $(FLOW_SDC) $(FLOW_DONT_USE))
 
 $(FLOW_DIR)/5_1_1_grt.odb: $(FLOW_DIR)/4_cts.odb $(ROUTE_STAMP)
@@ -88,7 +88,7 @@ $(FLOW_DIR)/5_route.odb: $(FLOW_DIR)/5_1_grt.odb
 # without an access point (runs/eco_stage.rst).
 ECO_KIND ?= swap
 ECO_SWAP_STAMP := $(call stamp,eco_swap,flow/setup.tcl flow/eco_swap.tcl $(CONSTRAINTS),$(FILL_CELLS))
-ECO_STAMP := $(call stamp,eco,flow/setup.tcl flow/eco.tcl flow/eco_swap.tcl $(CONSTRAINTS),$(FILL_CELLS) $(ECO_KIND))
+ECO_STAMP := $(call stamp,eco,flow/setup.tcl flow/eco.tcl flow/slew_sizing.tcl flow/eco_swap.tcl $(CONSTRAINTS),$(FILL_CELLS) $(ECO_KIND))
 ECO_PASSES := extract func shift:fast shift:slow capture:fast capture:slow read:func
 ECO_READS := func:slow func:fast shift:slow shift:fast capture:slow capture:fast
 

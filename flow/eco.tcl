@@ -213,111 +213,11 @@ read_guides $flow_dir/5_1_route.guide
 global_route -start_incremental
 end_step "global route state"
 
-# Drive strengths of a master's family: same function and flavour, ordered
-# by the drive in the name (x2, x3, x4f, xp67 for 0.67, ...). Masters on the
-# don't-use list are left out.
-proc drive_of {name} {
-  if {![regexp {^(.+)x(p?)([0-9]+)(f?)_ASAP7_75t_(R|L|SL)$} $name -> family point digits fast flavour]} {
-    return ""
-  }
-  set drive [expr {$point eq "p" ? double("0.$digits") : double($digits)}]
-  return [list $family $flavour [expr {$drive + ($fast eq "f" ? 0.01 : 0)}]]
-}
-proc stronger {master} {
-  set own [drive_of [$master getName]]
-  if {$own eq ""} {
-    return {}
-  }
-  lassign $own family flavour drive
-  set found {}
-  foreach lib [[ord::get_db] getLibs] {
-    foreach other [$lib getMasters] {
-      set theirs [drive_of [$other getName]]
-      if {$theirs eq "" || [lrange $theirs 0 1] ne [list $family $flavour] || [lindex $theirs 2] <= $drive} {
-        continue
-      }
-      set cell [get_lib_cells -quiet */[$other getName]]
-      if {$cell eq "" || [get_property $cell dont_use]} {
-        continue
-      }
-      lappend found [list [lindex $theirs 2] [$other getName]]
-    }
-  }
-  return [lmap pair [lsort -real -index 0 $found] {lindex $pair 1}]
-}
-
 # Slew: each driver of a net with a load over the limit is sized up, to the
-# smallest drive that brings every load of the net under 90% of its limit,
-# or to the strongest of its family. The report's lines are parsed, and a
-# count that differs from the timer's stops the stage.
-proc slew_violators {} {
-  utl::teeStringBegin
-  report_check_types -max_slew -violators
-  set text [utl::teeStringEnd]
-  set pins {}
-  foreach line [split $text \n] {
-    if {[regexp {^(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+(-[0-9.]+)\s+\(VIOLATED\)} $line -> pin limit slew slack]} {
-      lappend pins $pin $limit
-    }
-  }
-  if {[llength $pins] / 2 != [sta::max_slew_violation_count]} {
-    utl::error FLW 28 "parsed [expr {[llength $pins] / 2}] slew violations, the timer counts [sta::max_slew_violation_count]"
-  }
-  return $pins
-}
-proc net_slew_ok {net limit} {
-  foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
-    if {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall]) > 0.9 * $limit} {
-      return 0
-    }
-  }
-  return 1
-}
-set sized {}
-set unfixed {}
-foreach round {1 2} {
-  set nets {}
-  foreach {name limit} [slew_violators] {
-    set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
-    if {$pin eq ""} {
-      lappend unfixed "$name (port)"
-      continue
-    }
-    set net [get_nets -of_objects $pin]
-    dict set nets [get_full_name $net] $limit
-  }
-  if {![dict size $nets]} {
-    break
-  }
-  dict for {name limit} $nets {
-    set net [get_nets [string map {[ \\[ ] \\]} $name]]
-    set driver [[sta::sta_to_db_net $net] getFirstOutput]
-    if {$driver eq "NULL" || [lsearch -exact $kept [$driver getInst]] >= 0} {
-      lappend unfixed "$name (no driver, or a clock tree cell)"
-      continue
-    }
-    # The scan-enable tree is don't-touch so that repair leaves its
-    # buffering as designed; a leaf that misses the slew limit is sized here
-    # and stays don't-touch.
-    set inst [$driver getInst]
-    set held [$inst isDoNotTouch]
-    $inst setDoNotTouch 0
-    set from [[$inst getMaster] getName]
-    set candidates [stronger [$inst getMaster]]
-    foreach master $candidates {
-      replace_cell [$inst getName] $master
-      if {[net_slew_ok $net $limit]} {
-        break
-      }
-    }
-    $inst setDoNotTouch $held
-    if {[llength $candidates]} {
-      lappend sized "[$inst getName] $from -> [[$inst getMaster] getName] for $name"
-    } else {
-      lappend unfixed "$name (driver $from is the strongest)"
-    }
-  }
-}
+# smallest drive that brings every load of the net under 90% of its limit
+# (flow/slew_sizing.tcl).
+source flow/slew_sizing.tcl
+lassign [size_for_slew $kept 0.9] sized unfixed
 puts $report "slew sizing:\n  [join $sized "\n  "]"
 if {[llength $unfixed]} {
   puts $report "slew left:\n  [join [lsort -unique $unfixed] "\n  "]"

@@ -1,6 +1,7 @@
 # Routing: global route and repair, or detailed route, by ROUTE_STEP
 define_corners slow fast
 source flow/setup.tcl
+source flow/slew_sizing.tcl
 foreach corner {slow fast} {
   foreach lib $::env([string toupper $corner]_CORNER_LIBS) {
     read_liberty -corner $corner $lib
@@ -28,9 +29,68 @@ proc write_figures {path} {
   close $report
 }
 
+# Far clock leaves
+# A clock buffer that drives only registers and sits more than FAR_LEAF_UM
+# (Manhattan) from their centre moves to that centre, so that the long wire
+# is its input, one buffer pin driven by the level above, and not its
+# output. In the fifth pass 135 such leaves stood in columns at a macro's
+# edge, where legalization had pushed them; the worst,
+# clkbuf_4_2__f_u_binner.u_bucket_map.compare_clock, sat 47 um from its five
+# flops and its 60 um leaf wire gave 62.4 ps of clock slew at TT once
+# extracted, over the 60 ps limit. Returns the number moved.
+proc move_far_leaves {far_um} {
+  set block [ord::get_db_block]
+  set moved 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master isSequential] || ![string match BUF* [$master getName]]} {
+      continue
+    }
+    set out NULL
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal]} { set out [$iterm getNet] }
+    }
+    if {$out eq "NULL" || [$out getSigType] ne "CLOCK"} {
+      continue
+    }
+    set xs {}
+    set ys {}
+    set leaf 1
+    foreach iterm [$out getITerms] {
+      if {![$iterm isInputSignal]} { continue }
+      set load [[$iterm getInst] getMaster]
+      if {[$load isBlock] || ![$load isSequential]} { set leaf 0; break }
+      lassign [$iterm getAvgXY] found x y
+      lappend xs $x
+      lappend ys $y
+    }
+    if {!$leaf || [llength $xs] == 0} {
+      continue
+    }
+    set cx [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
+    set cy [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+    set box [$inst getBBox]
+    set bx [expr {([$box xMin] + [$box xMax]) / 2}]
+    set by [expr {([$box yMin] + [$box yMax]) / 2}]
+    if {abs($cx - $bx) + abs($cy - $by) > $far_um * 1000} {
+      $inst setPlacementStatus PLACED
+      $inst setLocation [expr {$cx - [$box getDX] / 2}] [expr {$cy - [$box getDY] / 2}]
+      incr moved
+    }
+  }
+  return $moved
+}
+
 if {$::env(ROUTE_STEP) eq "global"} {
   read_stage 4_cts
   routing_setup
+
+  set moved [move_far_leaves 30]
+  utl::report "$moved far clock leaves moved to their registers"
+  if {$moved > 0} {
+    detailed_placement
+    check_placement
+  }
 
   # Global route
   pin_access
@@ -54,11 +114,41 @@ if {$::env(ROUTE_STEP) eq "global"} {
   # spread over 164 x 54 um with 50 fF of wire. Slew and capacitance are
   # therefore repaired to 70% and 80% of their limits on this estimate.
   repair_design -slew_margin 30 -cap_margin 20 -verbose
+
+  # Nets that repair_design left over the limit
+  # In the fifth pass repair_design left ten-load synthesis BUFx2 nets over
+  # 150 to 230 um as they were, though this estimate read them at 313 to
+  # 437 ps against 320 (with -max_wire_length too, on a test of the fifth
+  # pass's tree stage), and they read 321 to 394 ps at SS once extracted;
+  # the scan-enable leaf scan_enable_logic_0_10 (BUFx4, 23 loads over
+  # 235 x 98 um, kept from repair as designed) read 404 ps here and 380
+  # extracted. Such a net's far half of loads gets a buffer of its own, and
+  # a driver still over is then sized up in its family until its loads read
+  # under 70% of the limit, as repair_design's margin asks
+  # (flow/slew_sizing.tcl). Clock tree drivers are left to the tree.
+  set tree {}
+  foreach net [[ord::get_db_block] getNets] {
+    set driver [expr {[$net getSigType] eq "CLOCK" ? [$net getFirstOutput] : "NULL"}]
+    if {$driver ne "NULL"} {
+      lappend tree [$driver getInst]
+    }
+  }
+  utl::report "after repair_design: [sta::max_slew_violation_count] pins over the slew limit"
+  set splits [split_for_slew $tree]
+  utl::report "slew splits:\n  [join $splits "\n  "]"
+  lassign [size_for_slew $tree 0.7] sized unfixed
+  utl::report "slew sizing:\n  [join $sized "\n  "]"
+  if {[llength $unfixed]} {
+    utl::report "slew left after sizing:\n  [join [lsort -unique $unfixed] "\n  "]"
+  }
   global_route -start_incremental
   detailed_placement
   global_route -end_incremental
   estimate_parasitics -global_routing
-  repair_timing -setup -hold -setup_margin 5 -hold_margin 10 -repair_tns 100 -verbose
+  # The setup margin is 20 ps: with 5 ps the fifth pass read -7.2 ps at SS
+  # here and -29.0 ps at sign-off (part of that the port budgets' reference
+  # register, which is now read again above).
+  repair_timing -setup -hold -setup_margin 20 -hold_margin 10 -repair_tns 100 -verbose
   global_route -start_incremental
   detailed_placement
   global_route -end_incremental
@@ -71,7 +161,7 @@ if {$::env(ROUTE_STEP) eq "global"} {
   report_worst_slack -max
   report_worst_slack -min
   report_checks -path_delay max -group_path_count 5 -format end
-  repair_timing -setup -hold -setup_margin 5 -hold_margin 10 -repair_tns 100 -verbose
+  repair_timing -setup -hold -setup_margin 20 -hold_margin 10 -repair_tns 100 -verbose
   global_route -start_incremental
   detailed_placement
   global_route -end_incremental \
@@ -80,8 +170,9 @@ if {$::env(ROUTE_STEP) eq "global"} {
   check_supplies
 
   estimate_parasitics -global_routing
+  utl::report "after repair: [sta::max_slew_violation_count] pins over the slew limit,\
+    [sta::max_capacitance_violation_count] over the capacitance limit"
   write_figures $flow_dir/reports/5_1_grt.txt
-  report_clock_skew -setup
   report_design_area
   write_guides $flow_dir/5_1_route.guide
   write_stage 5_1_1_grt
