@@ -89,4 +89,13 @@ if {$tree} {
 set clock_tree_built $tree
 set parasitics [expr {$routed ? "extracted" : "placement estimate"}]
 set clocks [expr {$tree ? "propagated" : "ideal"}]
-puts "mode $check_mode, corner SS, $parasitics parasitics, $clocks clocks"
+# The corner is the one of the standard-cell libraries read (SLOW_LIBS, SS
+# unless a caller gives the TT or FF set); a mixed or unknown set stops.
+set lib_corners [lsort -unique [lmap lib $::env(SLOW_LIBS) {
+  expr {[regexp {_(SS|TT|FF)_nldm} [file tail $lib] -> corner] ? $corner : [continue]}
+}]]
+if {[llength $lib_corners] != 1} {
+  puts "$check_name FAIL: the libraries read name the corners {$lib_corners}, not one"
+  exit 1
+}
+puts "mode $check_mode, corner [lindex $lib_corners 0], $parasitics parasitics, $clocks clocks"
