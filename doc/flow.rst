@@ -142,12 +142,27 @@ pin access, 45% of M3, 25% of M4 and 15% of M5 to M7. With 40% of M2 and
 passes and about four hours for its last 83 markers on M2 to M4 while M5
 and M7 were under a fifth full (runs, fifth pass 26bd94a).
 
+Before global routing, every clock buffer that drives only registers and
+sits more than 30 um from their centre moves to that centre and is
+legalized, so that the long wire is its input and not its leaf. In the fifth
+pass legalization had left such leaves in columns at a macro's edge, and one
+of them, 47 um from its five flops, missed the clock-pin slew limit at TT.
+
 Timing is repaired on global-route parasitics, each repair followed by
 detailed placement and an incremental global route of the nets that moved.
 The SDC is read again once those parasitics exist, because
 ``at_mean_arrival`` picks the port budgets' reference register from the
 arrivals known when it is read; read on ideal wires, the reference sat
 about 35 ps off sign-off's (runs, sign-off of the fifth pass).
+``repair_design`` works to 70% of the slew limit and 80% of the capacitance
+limit, and passes over some ten-load nets of a few hundred microns that its
+own estimate reads over the limit. ``slew_sizing.tcl`` then gives each net
+of four loads or more that is still over the limit a ``BUFx4f`` for its far
+half of loads (``slew_split_*``; a split of the ``scan_enable`` tree stays
+don't-touch), and sizes up in its family a driver still over, until its
+loads read under 70% of the limit. ``repair_timing`` works to 20 ps of setup
+margin and 10 ps of hold margin, and runs twice, the second time on the
+routes of the nets that the first changed.
 Detailed routing is run only once global routing shows no overflow and
 timing is close to met. The technology LEF has no antenna rules and the kit
 has no diode cell, so ``check_antennas`` runs for the record after each

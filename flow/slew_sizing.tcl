@@ -190,6 +190,8 @@ proc split_for_slew {kept} {
     $inst setDoNotTouch $held
     $dbnet setDoNotTouch $net_held
     if {$held} {
+      # global_connect skips a don't-touch cell, so the supplies come first
+      global_connect
       $new setDoNotTouch 1
       [[$new findITerm Y] getNet] setDoNotTouch 1
     }
