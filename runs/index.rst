@@ -61,6 +61,8 @@ swap ECO, 26bd94a               ECO         -30.5 [5]   -2,205 [5]    +5.4 [5]  
 sizing ECO, 26bd94a [10]        ECO         +6.9        0             --         --        --     --                `ECO stage`_
 sign-off, 26bd94a [11]          final       -29.0       -1,986        +5.4       --        0      14,493            `Sign-off 26bd94a`_
 global route, SDC read again    GRT         +5.0        0             +10.0      0         --     --                `Sign-off 26bd94a`_
+global route, 39cc281 [12]      GRT         +12.2       0             +10.0      0         --     --                `Sixth pass`_
+global route, a4851c4           GRT         -1.2        -3.0          +5.2       0         --     --                `Sixth pass`_
 ==============================  ==========  ==========  ============  =========  ========  =====  ================  ======================
 
 .. _First synthesis: first_synthesis.rst
@@ -78,6 +80,7 @@ global route, SDC read again    GRT         +5.0        0             +10.0     
 .. _Closure pass 87c4299: closure_87c4299.rst
 .. _Fifth pass 26bd94a: closure_26bd94a.rst
 .. _Sign-off 26bd94a: signoff_26bd94a.rst
+.. _Sixth pass: sixth_pass_39cc281.rst
 
 [1] before the tree stage's repair; the ECO of 2fef320 failed on its own SPEF (STA-1670).
 [2] placement parasitics on the routed database.
@@ -90,6 +93,7 @@ global route, SDC read again    GRT         +5.0        0             +10.0     
 [9] the fourth pass rebuilt from a clean checkout; router markers after eleven passes (3 h 56 min), the route not yet ended at the time of the record.
 [10] SS alone, after sizing 13 cells, on the extracted wires of the routed layout, with the SDC read before the SPEF (so not sign-off's port reference); the route of the 31 changed nets stopped on DRT-1231 in five tries, so the database was not used.
 [11] sign-off's slack check, the worst of every mode at SS, TT and FF: setup in func and bist at SS, hold at FF.
+[12] far clock leaves moved to their registers; not routed, since core_clk's spread rose to 86.7 ps on the placement estimate.
 
 Records that belong to no single row: `scan_enable held low`_ (the case in
 func, its path reports and the buffer tree) and `Worst paths dee010a`_ (each

@@ -1,0 +1,142 @@
+Sixth pass, flow of 39cc281 to a4851c4: slew splits, far clock leaves, setup margin
+===================================================================================
+
+The fifth pass's sign-off (`Sign-off 26bd94a`_) left three classes open:
+setup in func and bist at SS (-29.0 ps behind the input
+``stage_out_tready``), signal slew (63 pins on nine nets) and clock slew at
+TT (5 pins of one leaf at 62.4 ps). The sixth pass keeps the fifth pass's
+tree stage (``4_cts.odb``, RTL 4942da7, flow 26bd94a up to the tree) and
+changes global route. Every figure below is func unless noted.
+
+Causes, read on the fifth pass's databases
+------------------------------------------
+
+Signal slew. The nine nets were read on the final database with the
+sign-off SPEF at SS, with the placement estimate, and on the tree stage
+after a fresh global route with its parasitics (worst load slew, ps)::
+
+  net                          driver            loads  extracted  placement  global route
+  _028031_                     BUFx2             10     369.3      513.3      406.5
+  _028043_                     BUFx2             10     358.8      378.1      402.3
+  _028184_                     BUFx2             10     394.4      599.6      437.2
+  _028179_                     BUFx2             10     325.3      331.5      313.3
+  _029374_                     BUFx2             10     364.5      442.7      400.7
+  _032641_                     BUFx2             10     356.6      399.1      350.4
+  _032978_                     BUFx2             10     320.7      385.8      408.7
+  scan_enable_logic_0_10_net   BUFx4 (SE tree)   23     379.9      379.0      403.7
+  net560                       BUFx2 (input)     1      349.7      132.2      153.2
+
+Every estimate but the last read the net over the limit, yet
+``repair_design -slew_margin 30`` left the eight synthesis nets as they
+were: after it, three of them still read 406.5, 437.2 and 400.7 ps on the
+global route's parasitics. With ``-max_wire_length`` 100 or 150 (890 and 14
+long wires buffered on the placement estimate) it passed them over as
+well. None of their drivers, loads or nets is don't-touch. The scan-enable
+leaf is don't-touch by design, so that repair leaves the tree as built.
+The input buffer's net (103 um, one load) read 153 ps on the estimate and
+350 ps extracted; its cause was not found.
+
+Clock slew. The leaf ``clkbuf_4_2__f_u_binner.u_bucket_map.compare_clock``
+(BUFx12) stood at (53.6, 70.7) um and its five flops at x 5.9 to 8.9 um,
+y 82.1 to 83.4 um: 47 um from its loads, in a column of twelve buffers of
+that tree at x = 53.6 um beside a macro, where legalization had put them. On
+the tree stage 61 register-only clock leaves stood more than 30 um from
+their registers' centre.
+
+Setup. The fifth pass's global route read -7.2 ps at SS with its repair
+aimed at 5 ps, and sign-off read -29.0 ps; part of that is the port budgets'
+reference register, which global route now picks on its own parasitics
+(4ca2384).
+
+The changes (39cc281, 26e9850)
+------------------------------
+
+- ``flow/slew_sizing.tcl``, after ``repair_design`` at global route: each
+  net of four loads or more still over the slew limit gives its far half of
+  loads to a new ``BUFx4f`` at their centre, and a driver still over is
+  sized up in its family until its loads read under 70% of the limit. On
+  the fifth pass's tree stage with the placement estimate, the 133 pins
+  that ``repair_design`` left went to 30 after 17 splits and to 0 after 9
+  sizings, and ``check_supplies`` passed once the split of the don't-touch
+  scan-enable leaf got its supplies ahead of its mark (26e9850).
+- Register-only clock leaves over 30 um from their registers' centre first
+  moved to it before global routing (39cc281); they now keep their place
+  and get a wire of double width and spacing on M4 to M7, the non-default
+  rule ``clock_leaf`` (a4851c4), 61 leaf nets on this tree stage.
+- ``repair_timing`` at global route aims at 20 ps of setup margin.
+
+Global route
+------------
+
+The first run of 39cc281 (``make -j3 signoff``) stopped after its repairs,
+at ``check_supplies``: the scan-enable split ``slew_split_20657`` had no
+supplies, since ``global_connect`` skips a don't-touch cell. Its figures up
+to then: 61 leaves moved; before repair SS -113.3 ps, FF hold -10.7 ps;
+``repair_design`` left 124 pins over the slew limit, 13 nets were split and
+2 drivers sized; the first ``repair_timing`` met 1,152 endpoints to
++11.6 ps (33 under the 20 ps margin) and inserted 114 hold buffers; the
+incremental route of its nets read -5.3 ps, and the second repair +12.1 ps.
+
+The second run (26e9850) repeated those figures exactly and ended at SS
++12.2 ps with no TNS, FF hold +10.0 ps, no overflow (M2 45.1%, M3 42.4%,
+M4 41.7%, M5 24.2%, M6 31.2%, M7 7.2% before repair), and one pin over
+the slew limit on the estimate. Its clock tree and test modes were read
+before the detailed route went on:
+
+- clock figures at TT on the placement estimate (``clock_figures.py`` with
+  the TT libraries) against the fifth pass's global route::
+
+    core_clk            min     mean    max     spread  off mean (bar 50)
+    fifth pass          429.3   462.4   491.9   62.6    33.1
+    leaves moved        431.6   470.5   518.3   86.7    47.7
+
+- shift and capture, one corner a session, read on the route's parasitics:
+  hold -6.3 ps at FF (TNS -138 ps) and -13.0 ps at SS (TNS -21 ps), where
+  the fifth pass read +4.1 and +11.4 ps. The worst, at SS, is the input
+  ``channel_in_data[140]`` into ``u_channel_pipe.middle_data[140]_reg``,
+  whose clock arrives at 715.5 ps against 578.1 ps at the port budget's
+  reference register.
+
+Of this pass's changes only the moves touch the tree: each moved leaf's
+input wire loads the buffer above it, and the tree was balanced at the
+tree stage for the old places. Whether the register at the west edge sits
+under a moved leaf was not traced. A flop 47.7 ps off the
+mean on an estimate would not hold the 50 ps bar once extracted (the fifth
+pass went from 33.1 ps here to 38.4 ps at sign-off, at SS), so the
+detailed route was stopped a minute in and the moves were replaced by the
+wider leaf wire (a4851c4), which leaves every cell of the tree in place.
+
+.. _Sign-off 26bd94a: signoff_26bd94a.rst
+
+The third run (a4851c4, ``make -j3 signoff`` from global route on) widened
+61 leaf nets and kept every tree cell in place. Global route, func::
+
+  step                                  SS setup            FF hold
+  before repair                         -158.8 ps           -17.0 ps (both corners' worst)
+  after the first repair, rerouted      -6.2 ps             +5.4 ps
+  end of stage                          -1.2 ps (TNS -3.0)  +5.2 ps
+
+``repair_design`` left 118 pins over the slew limit; 12 nets were split
+and 2 drivers sized, and 2 pins were left over on the estimate at the end.
+No overflow (M2 45.3%, M3 42.6%, M4 41.8%, M5 24.1%, M6 31.8%, M7 7.4%).
+The first ``repair_timing`` stopped at +0.2 ps with 104 endpoints under its
+20 ps margin (RSZ-0062), all behind ``stage_out_tready``, and hold at
++5.4 ps (RSZ-0064, ``u_sort_engine.bucket_waiting_reg``). The clock
+figures on the placement estimate at TT equal the fifth pass's (core_clk
+429.3 / 462.4 / 491.9 ps, 33.1 ps off the mean), since the estimate does
+not see the wider wires; global route, which does, read 45 ps more setup
+miss before repair than the second run, so the wider leaves moved
+arrivals that the estimate does not show. The detailed route went on from
+this database.
+
+The test modes read at global route: shift and capture hold -3.2 ps at
+FF and -16.2 ps at SS (TNS -42.3 ps), the worst ``scan_in[2]`` through
+``scan_in_buffer_2`` into ``u_binner.u_record_ingest.spare_record[58]_reg/SI``.
+``mode_repair.tcl`` reads the SDC before the route's parasitics, so the
+port budgets' reference register comes from arrivals without wires
+(571.3 ps at SS, against 676.4 ps at that flop). Read again on the same
+database with the SDC read a second time after the parasitics (a probe,
+one corner a session), shift holds +10.2 ps at SS and +2.7 ps at FF. The
+misses are the reference's, not the layout's; the mode passes still read
+in the old order, since changing them would rebuild the tree stage, and
+the weakness is listed.
