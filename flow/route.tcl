@@ -29,69 +29,14 @@ proc write_figures {path} {
   close $report
 }
 
-# Far clock leaves
-# A clock buffer that drives only registers and sits more than far_um
-# (Manhattan) from their centre gets a wire of double width and spacing on
-# M4 to M7 for its leaf. In the fifth pass 135 tree buffers stood in columns
-# at a macro's edge, where legalization had pushed them; the leaf
-# clkbuf_4_2__f_u_binner.u_bucket_map.compare_clock sat 47 um from its five
-# flops and its leaf wire gave 62.4 ps of clock slew at TT once extracted,
-# over the 60 ps limit. Moving such leaves to their registers instead (the
-# first run of 39cc281, 61 leaves) loaded the nets above them: core_clk's
-# spread at TT on the placement estimate rose from 62.6 to 86.7 ps, a flop
-# stood 47.7 ps off the mean against the bar of 50, and shift lost 13.0 ps
-# of hold at SS at a west-edge register. Returns the number of leaves.
-proc widen_far_leaves {far_um} {
-  set block [ord::get_db_block]
-  if {[$block findNonDefaultRule clock_leaf] eq "NULL"} {
-    create_ndr -name clock_leaf -width {M4:M7 *2} -spacing {M4:M7 *2}
-  }
-  set ndr [$block findNonDefaultRule clock_leaf]
-  set widened 0
-  foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {[$master isBlock] || [$master isSequential] || ![string match BUF* [$master getName]]} {
-      continue
-    }
-    set out NULL
-    foreach iterm [$inst getITerms] {
-      if {[$iterm isOutputSignal]} { set out [$iterm getNet] }
-    }
-    if {$out eq "NULL" || [$out getSigType] ne "CLOCK" || [$out getNonDefaultRule] ne "NULL"} {
-      continue
-    }
-    set xs {}
-    set ys {}
-    set leaf 1
-    foreach iterm [$out getITerms] {
-      if {![$iterm isInputSignal]} { continue }
-      set load [[$iterm getInst] getMaster]
-      if {[$load isBlock] || ![$load isSequential]} { set leaf 0; break }
-      lassign [$iterm getAvgXY] found x y
-      lappend xs $x
-      lappend ys $y
-    }
-    if {!$leaf || [llength $xs] == 0} {
-      continue
-    }
-    set cx [expr {[tcl::mathop::+ {*}$xs] / double([llength $xs])}]
-    set cy [expr {[tcl::mathop::+ {*}$ys] / double([llength $ys])}]
-    set box [$inst getBBox]
-    set bx [expr {([$box xMin] + [$box xMax]) / 2.0}]
-    set by [expr {([$box yMin] + [$box yMax]) / 2.0}]
-    if {abs($cx - $bx) + abs($cy - $by) > $far_um * 1000} {
-      $out setNonDefaultRule $ndr
-      incr widened
-    }
-  }
-  return $widened
-}
-
 if {$::env(ROUTE_STEP) eq "global"} {
   read_stage 4_cts
   routing_setup
 
-  utl::report "[widen_far_leaves 30] far clock leaves given double width"
+  # Far clock leaves stay as the tree built them. Moved to their registers
+  # (39cc281) they spread core_clk to 86.7 ps on the placement estimate;
+  # with a double-width wire on M4 to M7 (a4851c4) the router left 525
+  # rect-only markers on those nets after five passes (runs, sixth pass).
 
   # Global route
   pin_access

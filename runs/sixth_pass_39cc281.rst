@@ -140,3 +140,25 @@ one corner a session), shift holds +10.2 ps at SS and +2.7 ps at FF. The
 misses are the reference's, not the layout's; the mode passes still read
 in the old order, since changing them would rebuild the tree stage, and
 the weakness is listed.
+
+Detailed route of a4851c4 and the fourth global route
+-----------------------------------------------------
+
+The detailed route of a4851c4 started at 19:42 at 14 threads. Markers
+after each pass, against the fifth pass's::
+
+  pass           0        1       2       3       4
+  fifth pass     34,399   5,023   3,493   515     157
+  a4851c4        35,677   5,737   4,252   1,008   649
+
+After the fourth pass 525 of the 649 were rect-only markers (M4 102, M5
+414, M6 9), all on the widened leaf nets (``clknet_split_28`` 33,
+``clknet_split_5`` and ``clknet_split_10`` 24 each, ...); the fifth pass
+had none of that kind. They fell by 45 in two passes, so the route was
+stopped at 22:25: a wire twice the layer's width makes shapes at its turns
+and vias that the layers' rect-only rule refuses. The far leaves now stay
+as the tree built them, with neither move nor wider wire, and global route
+runs again with the slew splits and the 20 ps setup margin alone (flow at
+the commit of this paragraph). The clock-slew miss of the fifth pass has
+then had three attempts (the third pass's tree, which passed; the moves;
+the wider wire) and stays listed if sign-off shows it again.
