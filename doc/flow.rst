@@ -142,11 +142,11 @@ pin access, 45% of M3, 25% of M4 and 15% of M5 to M7. With 40% of M2 and
 passes and about four hours for its last 83 markers on M2 to M4 while M5
 and M7 were under a fifth full (runs, fifth pass 26bd94a).
 
-Before global routing, every clock buffer that drives only registers and
-sits more than 30 um from their centre moves to that centre and is
-legalized, so that the long wire is its input and not its leaf. In the fifth
-pass legalization had left such leaves in columns at a macro's edge, and one
-of them, 47 um from its five flops, missed the clock-pin slew limit at TT.
+The tree's leaves are routed as the tree stage placed them. In the fifth
+pass legalization had left some in columns at a macro's edge, and one of
+them, 47 um from its five flops, missed the clock-pin slew limit at TT.
+Moving such leaves to their registers unbalanced the tree, and a wire of
+twice the width broke the layers' rect-only rule (runs, sixth pass).
 
 Timing is repaired on global-route parasitics, each repair followed by
 detailed placement and an incremental global route of the nets that moved.

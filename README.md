@@ -32,12 +32,13 @@ Three classes stay open:
 - clock slew at TT, 5 pins at 62.4 ps against 60, the loads of one gated
   leaf of 48 um.
 
-A sixth pass (flow a4851c4) changes global route for these classes: nets
-that `repair_design` leaves over the slew limit are split and sized, far
-clock leaves get a double-width wire, and setup is repaired to a 20 ps
-margin. Its global route ends at -1.2 ps at SS with no overflow; it has no
-finished detailed route or sign-off at this commit
-(`runs/sixth_pass_39cc281.rst`).
+A sixth pass changes global route for these classes: nets that
+`repair_design` leaves over the slew limit are split and sized, and setup
+is repaired to a 20 ps margin. Two ways of mending the far clock leaf were
+tried and taken out (moved leaves unbalanced the tree; a double-width leaf
+wire left 525 rect-only router markers), and the pass's global route runs
+again without them. It has no finished detailed route or sign-off at this
+commit (`runs/sixth_pass_39cc281.rst`).
 
 The functional IR drop, 2.02%, is under the 2.4% limit but over the 2.0%
 design budget. `signoff/pending` lists every open item with its figure and
