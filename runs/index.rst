@@ -63,6 +63,7 @@ sign-off, 26bd94a [11]          final       -29.0       -1,986        +5.4      
 global route, SDC read again    GRT         +5.0        0             +10.0      0         --     --                `Sign-off 26bd94a`_
 global route, 39cc281 [12]      GRT         +12.2       0             +10.0      0         --     --                `Sixth pass`_
 global route, a4851c4           GRT         -1.2        -3.0          +5.2       0         --     --                `Sixth pass`_
+global route, 725b1fc           GRT         +15.8       0             +9.7       0         --     --                `Sixth pass`_
 ==============================  ==========  ==========  ============  =========  ========  =====  ================  ======================
 
 .. _First synthesis: first_synthesis.rst

@@ -162,3 +162,28 @@ runs again with the slew splits and the 20 ps setup margin alone (flow at
 the commit of this paragraph). The clock-slew miss of the fifth pass has
 then had three attempts (the third pass's tree, which passed; the moves;
 the wider wire) and stays listed if sign-off shows it again.
+
+The fourth global route (725b1fc, ``make -j3 signoff`` from global route
+on, 22:24 to 22:57) kept the tree stage's clock leaves as built. Func::
+
+  step                                  SS setup            FF hold
+  before repair                         -123.0 ps           -11.6 ps (both corners' worst)
+  after the first repair, rerouted      -3.8 ps             +2.7 ps
+  end of stage                          +15.8 ps (TNS 0)    +9.7 ps
+
+``repair_design`` left 125 pins over the slew limit, among them the SE pins
+of the group gates' and band copies' scan-enable nets (worst 377.9 ps at
+``u_duplicate_mark.u_clock_gate.u_cell/SE``); 13 nets were split and 3
+drivers sized (BUFx2 to BUFx4), and the stage ended with 0 pins over the
+slew limit and 0 over the capacitance limit on the route's parasitics. No
+overflow (M2 44.5%, M3 42.5%, M4 41.7%, M5 24.3%, M6 31.8%, M7 7.3%). The
+first ``repair_timing`` stopped at +17.6 ps with 9 endpoints under its
+20 ps margin, all ``stage_out_tdata`` registers behind ``stage_out_tready``.
+
+The test modes read at global route (``mode_repair.tcl``, SDC before the
+parasitics): shift and capture setup +319.8 ps at SS and +775.5 ps at FF,
+hold -11.1 ps at SS (TNS -53.4 ps) and +0.3 ps at FF. The probe that reads
+the SDC a second time after the parasitics, one corner a session on a copy
+of this database, read shift hold +11.4 ps at SS and +4.1 ps at FF, so the
+SS miss is again the reference register's and not the layout's. The
+detailed route went on from this database at 14 threads (23:36).
