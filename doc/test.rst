@@ -270,6 +270,8 @@ merge timing      ``check-merge``       final database            in each merge 
                                                                   it, and the worst slack is not negative
 clock figures     ``check-clocks``      database with a built     every flop lies within 5% of its clock's
                                         tree                      period of the clock's mean arrival
+clock figures at  ``check-clocks-       database with a built     the same, with the TT and then the FF
+TT and FF         corners``             tree                      libraries loaded alone
 interface         ``check-interface``   final netlist             every port of the top module has the
                                                                   direction and width that the port table of
                                                                   *Shofar-SMD interface* gives, and no port is

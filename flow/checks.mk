@@ -11,9 +11,9 @@ CHECK_THREADS ?= 3
 CHECK_OPENROAD = openroad -exit -no_init -no_splash -threads $(CHECK_THREADS)
 check_log = 2>&1 | tee $(CHECK_DIR)/logs/$(1).log
 
-.PHONY: checks check-scan check-capture-x check-bist check-reset-x check-slvt check-merge check-clocks check-interface
+.PHONY: checks check-scan check-capture-x check-bist check-reset-x check-slvt check-merge check-clocks check-clocks-corners check-interface
 
-checks: check-interface check-reset-x check-slvt check-merge check-clocks check-bist check-scan check-capture-x
+checks: check-interface check-reset-x check-slvt check-merge check-clocks check-clocks-corners check-bist check-scan check-capture-x
 
 $(CHECK_DIR)/logs:
 	mkdir -p $@
@@ -45,6 +45,13 @@ check-merge: | $(CHECK_DIR)/logs
 # Utilization, and skew and insertion delay per clock
 check-clocks: | $(CHECK_DIR)/logs
 	scripts/clock_figures.py $(CHECK_DB) --threads $(CHECK_THREADS) $(call check_log,clocks)
+
+# The same figures at TT and FF, each corner's libraries loaded alone, for
+# the insertion delays that the integration notes give a parent to balance
+# against, and the 5% balance at every corner
+check-clocks-corners: | $(CHECK_DIR)/logs
+	SLOW_LIBS="$(TYPICAL_LIBS)" scripts/clock_figures.py $(CHECK_DB) --threads $(CHECK_THREADS) $(call check_log,clocks_typical)
+	SLOW_LIBS="$(FAST_LIBS)" scripts/clock_figures.py $(CHECK_DB) --threads $(CHECK_THREADS) $(call check_log,clocks_fast)
 
 # Ports of the final netlist against the interface document
 check-interface: | $(CHECK_DIR)/logs
