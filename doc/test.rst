@@ -270,8 +270,8 @@ merge timing      ``check-merge``       final database            in each merge 
                                                                   it, and the worst slack is not negative
 clock figures     ``check-clocks``      database with a built     every flop lies within 5% of its clock's
                                         tree                      period of the clock's mean arrival
-clock figures at  ``check-clocks-       database with a built     the same, with the TT and then the FF
-TT and FF         corners``             tree                      libraries loaded alone
+clock figures at  (below)               database with a built     the same, with the TT and then the FF
+TT and FF                               tree                      libraries loaded alone
 interface         ``check-interface``   final netlist             every port of the top module has the
                                                                   direction and width that the port table of
                                                                   *Shofar-SMD interface* gives, and no port is
@@ -291,6 +291,7 @@ output matches. The control outputs of the reset check are
 ``duplicate_out_tlast``, ``duplicate_out_tkeep`` and ``ring_out_valid``.
 The data buses, the pass-through and ``scan_out`` are left out.
 
+The clock figures at TT and FF are the target ``check-clocks-corners``.
 The merge check finds each node by the compare nets that ``merge_node``
 keeps (``half_less`` and ``half_equal``) and reads the func SDC through the
 flow's own procedures. The clock check measures ``core_clk`` and ``ring_clk`` in func, and
