@@ -187,3 +187,49 @@ the SDC a second time after the parasitics, one corner a session on a copy
 of this database, read shift hold +11.4 ps at SS and +4.1 ps at FF, so the
 SS miss is again the reference register's and not the layout's. The
 detailed route went on from this database at 14 threads (23:36).
+
+Detailed route and swap ECO of 725b1fc
+--------------------------------------
+
+The detailed route ran from 23:36 to 03:54 (4 h 14 min at 14 threads,
+peak 47.7 GB, no swap used). Markers after each pass::
+
+  pass    0       1      2      3    4    5    6   7   8   9   10  11  12 (stubborn tiles)
+  count   33,686  4,764  3,542  505  215  114  91  29  12  8   7   7   0
+
+The last seven (passes 10 and 11) lay on don't-touch nets: scan-enable
+group nets against VSS and an end-of-line rule on M4, a gated clock net
+against VDD on M3, and a lockup latch against a clock band net on M2; the
+stubborn-tiles pass cleared them. The antenna check found nothing. On the
+placement estimate the routed database reads -14.9 ps at SS and -56.5 ps
+of hold at FF (``reports/5_route.txt``), figures that the extraction below
+replaces.
+
+The swap ECO (``reports/5_eco.txt``) extracted the wires and read, then
+swapped flavours::
+
+  5_eco func before slow setup -6.6 tns -6.6 hold 7.5 tns 0.0 fast setup 133.7 tns 0.0 hold -1.6 tns -3.1 slew violations 13
+  5_eco func after setup swaps slow setup 3.0 tns 0.0 hold 7.5 tns 0.0 fast setup 133.7 tns 0.0 hold -1.6 tns -3.1 slew violations 13
+  5_eco shift before slow setup 362.4 tns 0.0 hold 2.5 tns 0.0 slew violations 8
+  5_eco shift after hold swaps slow setup 362.4 tns 0.0 hold 8.5 tns 0.0 slew violations 8
+  5_eco capture after hold swaps fast setup 812.7 tns 0.0 hold 6.5 tns 0.0 slew violations 0
+  5_eco func after, read slow setup 2.7 tns 0.0 hold 14.3 tns 0.0 fast setup 133.7 tns 0.0 hold 6.5 tns 0.0 slew violations 8
+
+The last line is the session that read the swapped database and the SPEF
+afresh. Between them, the func session's line after its hold swaps read
+-1,362 ps of setup at SS (and the shift session's -1,597 ps at FF) in the
+same session that had read +3.0 ps a step before; the fifth pass's ECO
+showed the same. The fresh read does not show it, and sign-off is the
+judge, but the cause of those in-session figures has not been found.
+
+Eight slew pins remain at SS, 375.5 ps: the ``A1`` inputs of eight AO21x1
+at about (65, 125.5) um on net ``_028179_``, whose driver ``_078362_``
+(BUFx2) stands at (188.1, 90.7) um beside its two other loads, 125 um
+away. The fifth pass's global route read this net at 313.3 ps, under the
+limit, so neither ``repair_design`` nor the split at global route took it,
+and a flavour swap does not reach the limit.
+
+The clock pins were read on the ECO's database and extraction with the TT
+libraries (a probe, func SDC): the same five ``compare_record`` flops over
+60 ps as in the fifth pass, 61.4 to 61.9 ps, and the next clock pins at
+57.2 ps (``g_split[4].u_gate.u_cell/CLK``).
