@@ -115,21 +115,23 @@ scan leaves the registers in an arbitrary state. In function and memory BIST
 The block balances its tree so that every register lies within 50 ps of
 the mean ``core_clk`` arrival. The top balances its own tree to the clock
 pins against the insertion delay below, which the Liberty views also carry.
-These are the register arrivals of the fifth pass's final database (flow
-26bd94a, swap ECO), from the project's clock figures on extracted wires with
-each corner's libraries:
+These are the register arrivals of the release database (sixth pass, flow
+725b1fc with its swap ECO), from the project's clock figures on extracted
+wires with each corner's libraries loaded alone (``make checks``, targets
+``check-clocks`` and ``check-clocks-corners``):
 
 =============  ======  ======================  ======================  ======================
 clock          sinks   SS min/mean/max (ps)    TT min/mean/max (ps)    FF min/mean/max (ps)
 =============  ======  ======================  ======================  ======================
-``core_clk``   18,947  534.4 / 562.8 / 601.2   392.6 / 413.8 / 445.5   313.1 / 330.6 / 358.8
-``ring_clk``   376     171.2 / 173.9 / 175.9   121.9 / 124.4 / 126.3   94.3 / 96.8 / 98.7
+``core_clk``   18,947  530.3 / 562.1 / 601.4   389.0 / 413.3 / 445.7   309.7 / 330.0 / 359.0
+``ring_clk``   376     170.8 / 173.6 / 176.1   121.6 / 124.2 / 126.4   94.0 / 96.6 / 98.7
 =============  ======  ======================  ======================  ======================
 
-In shift and capture ``test_clk`` reaches the core registers through the
-clock muxes at 593.5 ps on average at SS (436.1 ps at TT, 347.5 ps at FF),
-about 30 ps after ``core_clk`` does, and the ring registers at 641.4 ps
-(452.8 ps, 348.4 ps).
+The farthest register lies 39.3 ps from the mean ``core_clk`` arrival at SS,
+32.5 ps at TT and 29.0 ps at FF. In shift and capture ``test_clk`` reaches
+the core registers through the clock muxes at 592.3 ps on average at SS
+(435.2 ps at TT, 346.8 ps at FF), about 30 ps after ``core_clk`` does, and
+the ring registers at 641.7 ps (453.0 ps, 348.5 ps).
 
 Resets
 ------
