@@ -64,6 +64,9 @@ global route, SDC read again    GRT         +5.0        0             +10.0     
 global route, 39cc281 [12]      GRT         +12.2       0             +10.0      0         --     --                `Sixth pass`_
 global route, a4851c4           GRT         -1.2        -3.0          +5.2       0         --     --                `Sixth pass`_
 global route, 725b1fc           GRT         +15.8       0             +9.7       0         --     --                `Sixth pass`_
+detailed route, 725b1fc         DRT         -14.9 [2]   -14.9 [2]     -56.5 [2]  0         0      --                `Sixth pass`_
+swap ECO, 725b1fc               ECO         +2.7 [5]    0 [5]         +6.5 [5]   --        --     --                `Sixth pass`_
+sign-off, 725b1fc [13]          final       +2.5        0             +6.5       --        0      14,480            `Release 1.0`_
 ==============================  ==========  ==========  ============  =========  ========  =====  ================  ======================
 
 .. _First synthesis: first_synthesis.rst
@@ -82,6 +85,7 @@ global route, 725b1fc           GRT         +15.8       0             +9.7      
 .. _Fifth pass 26bd94a: closure_26bd94a.rst
 .. _Sign-off 26bd94a: signoff_26bd94a.rst
 .. _Sixth pass: sixth_pass_39cc281.rst
+.. _Release 1.0: release_1_0.rst
 
 [1] before the tree stage's repair; the ECO of 2fef320 failed on its own SPEF (STA-1670).
 [2] placement parasitics on the routed database.
@@ -95,6 +99,7 @@ global route, 725b1fc           GRT         +15.8       0             +9.7      
 [10] SS alone, after sizing 13 cells, on the extracted wires of the routed layout, with the SDC read before the SPEF (so not sign-off's port reference); the route of the 31 changed nets stopped on DRT-1231 in five tries, so the database was not used.
 [11] sign-off's slack check, the worst of every mode at SS, TT and FF: setup in func and bist at SS, hold at FF.
 [12] far clock leaves moved to their registers; not routed, since core_clk's spread rose to 86.7 ps on the placement estimate.
+[13] SIGNOFF OPEN for both loads: setup and hold met in every mode and corner; open are 8 slew pins at SS (320.8 ps) and 5 clock pins at TT (61.9 ps).
 
 Records that belong to no single row: `scan_enable held low`_ (the case in
 func, its path reports and the buffer tree) and `Worst paths dee010a`_ (each
