@@ -409,16 +409,27 @@ if {$pass eq "func"} {
   utl::report "$sped setup swaps at SS"
   figures $mode "after setup swaps"
 
-  # Slew: a faster driver where the flavour allows
+  # Slew: a faster driver where the flavour allows, one flavour a round,
+  # until no driver is over the limit or none has a faster flavour left.
+  # A single round took the sixth pass's _078362_ from RVT to LVT only and
+  # left its eight loads 0.8 ps over at sign-off (runs/release_1_0.rst).
   set slew_swaps 0
-  foreach inst [slew_drivers] {
-    if {![swappable $inst]} {
-      continue
+  for {set round 0} {$round < 2} {incr round} {
+    refresh_parasitics
+    set done 0
+    foreach inst [slew_drivers] {
+      if {![swappable $inst]} {
+        continue
+      }
+      set faster [sibling [$inst getMaster] 1]
+      if {$faster ne ""} {
+        swap $inst $faster "slew"
+        incr done
+      }
     }
-    set faster [sibling [$inst getMaster] 1]
-    if {$faster ne ""} {
-      swap $inst $faster "slew"
-      incr slew_swaps
+    incr slew_swaps $done
+    if {!$done} {
+      break
     }
   }
   utl::report "$slew_swaps slew swaps"

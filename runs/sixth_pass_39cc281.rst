@@ -233,3 +233,19 @@ The clock pins were read on the ECO's database and extraction with the TT
 libraries (a probe, func SDC): the same five ``compare_record`` flops over
 60 ps as in the fifth pass, 61.4 to 61.9 ps, and the next clock pins at
 57.2 ps (``g_split[4].u_gate.u_cell/CLK``).
+
+After the release: slew swaps in rounds
+---------------------------------------
+
+The sign-off left eight slew pins 0.8 ps over at SS on the net of
+``_078362_``, which the swap ECO had moved from RVT to LVT in its one round
+of slew swaps. ``flow/eco_swap.tcl`` now swaps slew drivers one flavour a
+round, for up to two rounds, until no driver is over. Tried on a copy of
+this pass's routed database with its extraction (the func pass and a fresh
+read, in a scratch folder; the test modes' hold passes were not run), the
+second round took ``_078362_`` on to SLVT, and the fresh read gave::
+
+  5_eco func after, read slow setup 2.7 tns 0.0 hold 9.1 tns 0.0 fast setup 133.7 tns 0.0 hold 6.5 tns 0.0 slew violations 0
+
+No sign-off has run on it: the change reruns the ECO, finishing, views and
+sign-off (about 2 h), which the release did not wait for.
