@@ -185,7 +185,8 @@ each writes ``5_eco_swap.odb`` in turn, which becomes ``5_eco.odb``:
 
 - ``func`` at SS and FF together: ``repair_timing -setup`` with the flavour
   swap as its only move (no buffering, sizing, cloning or pin swaps), a
-  faster flavour for each driver over its slew limit, and hold at FF by
+  faster flavour for each driver over its slew limit, one flavour a round
+  for up to two rounds until none is over, and hold at FF by
   slower flavours. A hold swap takes the cell on the failing path with the
   most setup slack, and is taken back if its setup slack falls under 5 ps.
   The SLVT share must stay at or under 24%.

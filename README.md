@@ -97,7 +97,13 @@ the checkout is reused.
 
 ## Release
 
-Release 1.0 is the commit tagged `v1.0`, whose hash the next commit writes
-here. Its figures are those of the sixth pass's sign-off
-(`runs/release_1_0.rst`); the block is not signed off, and the two open
-items are listed above and in `signoff/pending`.
+Release 1.0 is commit 0c8cc0f (tag `v1.0`). Its figures are those of the
+sixth pass's sign-off (`runs/release_1_0.rst`): SIGNOFF OPEN for both loads,
+so the block is not signed off, with the two open items listed above and in
+`signoff/pending`.
+
+After the release, the swap ECO swaps slew drivers in up to two rounds of
+one flavour each (1b56e3a). On a copy of the release's routed database it
+takes the last slew driver to SLVT and reads no slew violation, setup
++2.7 ps at SS and hold +6.5 ps at FF (`runs/sixth_pass_39cc281.rst`); no
+sign-off has run on it yet, so the electrical row stays open.
