@@ -173,4 +173,10 @@ The release run
 
 ``signoff run signoff/shofar_smd.toml -D load=func --release`` ran beside
 the two loads at three jobs (``--out build/signoff/release-func``); the
-shift load was not run with ``--release``.
+shift load was not run with ``--release``. At 06:10, when this record was
+written, it had judged 23 checks: 22 passed and ``electrical`` failed, since
+the release bars leave no item open (the same 8 slew pins at SS). It was
+still in its SDC audits, one mode and corner at a time, and had not yet
+judged ``sdc``, ``constrained``, ``exceptions``, ``clocks`` or ``goals``;
+its verdict is therefore not in this record. With ``electrical`` failed it
+cannot end in SIGNOFF PASS.
