@@ -173,10 +173,10 @@ The release run
 
 ``signoff run signoff/shofar_smd.toml -D load=func --release`` ran beside
 the two loads at three jobs (``--out build/signoff/release-func``); the
-shift load was not run with ``--release``. At 06:10, when this record was
-written, it had judged 23 checks: 22 passed and ``electrical`` failed, since
-the release bars leave no item open (the same 8 slew pins at SS). It was
-still in its SDC audits, one mode and corner at a time, and had not yet
-judged ``sdc``, ``constrained``, ``exceptions``, ``clocks`` or ``goals``;
-its verdict is therefore not in this record. With ``electrical`` failed it
-cannot end in SIGNOFF PASS.
+shift load was not run with ``--release``. It ended at 06:58::
+
+  SIGNOFF FAIL shofar_smd-func (not signed off): 27 passed; failed: clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The release bars leave no item open, so the two pending items fail it (the
+same 8 slew pins at SS and 5 clock pins at TT); its ``record`` check
+compared the run's figures with ``runs/signoff.csv`` and passed 23 of 23.

@@ -27,8 +27,7 @@ each on `signoff/pending` with its figure and cause:
 Setup and hold are met in every mode and corner, as are routing, DRC, LVS,
 IR drop, the RTL comparison, crossings and the gate simulations
 (`runs/release_1_0.rst`, `runs/signoff.csv`). `signoff run --release` on the
-func load failed `electrical` on the same slew pins; it had not reached
-`clocks` when the release was recorded. The functional IR drop, 2.02%, is
+func load gives SIGNOFF FAIL on the same two items (27 checks passed). The functional IR drop, 2.02%, is
 under the 2.4% limit and over the 2.0% design budget.
 
 | target | bar | measured | run, commit | state |
