@@ -19,6 +19,7 @@ scan chains            ``scan_stitch.tcl``   ``3_stitch.odb``            ``stitc
 clock tree             ``clock.tcl``         ``4_cts.odb``               ``cts``
 global route           ``route.tcl``         ``5_1_grt.odb``             ``grt``
 detailed route         ``route.tcl``         ``5_route.odb``             ``route``
+clock-leaf ECO         ``eco_clock.tcl``     ``5_eco_clock.odb``         ``eco``
 ECO                    ``eco_swap.tcl``      ``5_eco.odb``               ``eco``
 fill, GDS, netlist     ``finish.tcl``        ``6_final.odb``, ``.gds``   ``finish``, ``gds``
 hand-off views         ``views.tcl``         ``views/``                  ``views``
@@ -167,6 +168,38 @@ Detailed routing is run only once global routing shows no overflow and
 timing is close to met. The technology LEF has no antenna rules and the kit
 has no diode cell, so ``check_antennas`` runs for the record after each
 routing step and there is nothing to repair.
+
+Clock-leaf ECO
+--------------
+
+The global router gives its clock layer range (M4 to M7) only to clock nets
+that drive other clock cells; a leaf of the tree, which drives registers, is
+routed as a signal from M2 up. A long leaf on M2 and M3 can then break the
+clock slew limit at its registers. ``eco_clock.tcl`` takes up, on the routed
+database, every clock net whose register, latch, clock-gate or macro clock
+pins read over the sign-off's clock slew limit at TT (``CLOCK_SLEW_LIMIT_PS``,
+60 ps) on a new extraction, and routes it again on M4 to M7:
+
+- ``select`` lists those nets (``reports/5_eco_clock_nets.txt``) and a
+  window around their cells with ``ECO_CLOCK_MARGIN_UM`` (10 um) of margin;
+- ``cut`` writes the window as a DEF: the cells that touch it, every wire,
+  the listed nets without theirs, and the die grown to hold those cells
+  whole;
+- ``scripts/eco_hold_nets.py window`` holds every other net as special
+  wiring, so that the router takes up only the listed nets;
+- ``route`` reads that DEF on the kit's technology, global-routes the listed
+  nets with M4 to M7 as their layers and routes them in detail with the
+  block's layers; it fails on any router marker (FLW-0042) and on a wire
+  within 1 um of the window's edge (FLW-0043), past which the window holds
+  no shapes;
+- ``splice`` gives each listed net the window's wires on the routed
+  database, compares the copy with its source opcode by opcode (FLW-0044),
+  writes ``5_eco_clock.odb`` and reads the sinks again at TT on a new
+  extraction. The figures are in ``reports/5_eco_clock.txt``.
+
+With no net over the limit the database is copied as it is. The swap ECO
+then starts from ``5_eco_clock.odb``, so that its hold repair sees the new
+clock arrivals.
 
 ECO
 ---

@@ -76,6 +76,37 @@ $(FLOW_DIR)/5_route.odb: $(FLOW_DIR)/5_1_grt.odb
 	ROUTE_STEP=detailed THREADS=$(ROUTE_THREADS) $(TWO_CORNERS) openroad -exit -no_init -no_splash \
 	  -threads $(ROUTE_THREADS) flow/route.tcl $(call log,5_route)
 
+# Clock-leaf ECO on the routed database. The global router routes a leaf of
+# the tree, a net that drives registers, as a signal from M2 up; the clock
+# layer range M4 to M7 holds only for nets that drive other clock cells. A
+# clock net whose register, gate or macro clock pins read over the clock
+# slew limit at TT (CLOCK_SLEW_LIMIT_PS) is routed again on M4 to M7 in a
+# window cut from the block, where every other net is held as special
+# wiring, and its new wires replace the old (flow/eco_clock.tcl). With no
+# such net the database is copied as it is. The swap ECO then repairs on
+# the new wires.
+# The sign-off's clock slew limit at TT, in ps
+CLOCK_SLEW_LIMIT_PS ?= 60
+# Margin of the window around the cells of the nets routed again, in um
+ECO_CLOCK_MARGIN_UM ?= 10
+export CLOCK_SLEW_LIMIT_PS ECO_CLOCK_MARGIN_UM
+ECO_CLOCK_STAMP := $(call stamp,eco_clock,flow/setup.tcl flow/eco_clock.tcl scripts/eco_hold_nets.py $(CONSTRAINTS),\
+  $(CLOCK_SLEW_LIMIT_PS) $(ECO_CLOCK_MARGIN_UM) $(TYPICAL_LIBS))
+
+$(FLOW_DIR)/5_eco_clock.odb: $(FLOW_DIR)/5_route.odb $(ECO_CLOCK_STAMP)
+	rm -f $(FLOW_DIR)/reports/5_eco_clock.txt $(FLOW_DIR)/reports/5_eco_clock_nets.txt \
+	  $(FLOW_DIR)/reports/5_eco_clock_window.txt $(FLOW_DIR)/5_eco_clock_cut.def $(FLOW_DIR)/5_eco_clock_window.def $(FLOW_DIR)/5_eco_clock_routed.odb
+	ECO_CLOCK_STEP=select SLOW_LIBS="$(TYPICAL_LIBS)" $(OPENROAD) flow/eco_clock.tcl $(call log,5_eco_clock_select)
+	if [ -s $(FLOW_DIR)/reports/5_eco_clock_nets.txt ]; then \
+	  ECO_CLOCK_STEP=cut $(OPENROAD) flow/eco_clock.tcl $(call log,5_eco_clock_cut) && \
+	  scripts/eco_hold_nets.py window $(FLOW_DIR)/5_eco_clock_cut.def $(FLOW_DIR)/reports/5_eco_clock_nets.txt \
+	    $(TECH_LEF) $(FLOW_DIR)/5_eco_clock_window.def $(call log,5_eco_clock_window) && \
+	  ECO_CLOCK_STEP=route $(OPENROAD) flow/eco_clock.tcl $(call log,5_eco_clock_route) && \
+	  ECO_CLOCK_STEP=splice SLOW_LIBS="$(TYPICAL_LIBS)" $(OPENROAD) flow/eco_clock.tcl $(call log,5_eco_clock_splice); \
+	else \
+	  cp $< $@; \
+	fi
+
 # ECO on the routed database, in two steps.
 # The swap ECO repairs in place by threshold-voltage swaps, which change no
 # wire, in one session a mode (flow/eco_swap.tcl), and writes 5_eco_swap.odb.
@@ -92,7 +123,7 @@ ECO_STAMP := $(call stamp,eco,flow/setup.tcl flow/eco.tcl flow/slew_sizing.tcl f
 ECO_PASSES := extract func shift:fast shift:slow capture:fast capture:slow read:func
 ECO_READS := func:slow func:fast shift:slow shift:fast capture:slow capture:fast
 
-$(FLOW_DIR)/5_eco_swap.odb: $(FLOW_DIR)/5_route.odb $(ECO_SWAP_STAMP)
+$(FLOW_DIR)/5_eco_swap.odb: $(FLOW_DIR)/5_eco_clock.odb $(ECO_SWAP_STAMP)
 	rm -f $(FLOW_DIR)/reports/5_eco.txt $(FLOW_DIR)/reports/5_eco_swaps.txt
 	cp $< $@
 	for pass in $(ECO_PASSES); do \

@@ -15,8 +15,8 @@
 #            only, on cells whose func setup slack the func pass wrote down
 #   read     one mode (ECO_MODE) read without change, for the record
 # Each pass reads and writes the database ECO_STAGE (5_eco_swap), which make
-# copies from 5_route.odb; a read pass may name another database and its
-# extraction (ECO_STAGE, ECO_SPEF). Every swap is listed in
+# copies from 5_eco_clock.odb, the clock-leaf ECO's (flow/eco_clock.tcl); a
+# read pass may name another database and its extraction (ECO_STAGE, ECO_SPEF). Every swap is listed in
 # reports/5_eco_swaps.txt.
 set pass $::env(ECO_PASS)
 set mode [expr {$pass eq "read" ? $::env(ECO_MODE) : ($pass eq "extract" ? "func" : $pass)}]

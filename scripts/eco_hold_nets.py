@@ -325,6 +325,12 @@ def has_wiring(entry):
 
 
 def hold(def_path, names_path, lef_path, output_path):
+    parts, message = hold_parts(def_path, names_path, lef_path)
+    write_parts(parts, output_path)
+    print(message)
+
+
+def hold_parts(def_path, names_path, lef_path):
     changed = read_names(names_path)
     lef_widths, lef_vias = read_lef_layers(lef_path)
     parts = split_sections(def_path)
@@ -360,9 +366,119 @@ def hold(def_path, names_path, lef_path, output_path):
         raise DefError(f"{len(missing)} listed nets are not in the DEF, first {sorted(missing)[0]}")
     nets[2][:] = kept
     specials[2].extend(held)
+    return parts, (f"held {len(held)} nets as special, {len(found)} changed nets left to route, "
+                   f"{len(kept) - len(found)} other nets without wiring")
+
+
+def statement_points(statement):
+    """The points of one special wiring statement, in absolute coordinates."""
+    points = []
+    last = None
+    for match in re.finditer(r"\(\s*([-0-9*]+)\s+([-0-9*]+)(?:\s+[-0-9]+)?\s*\)", statement):
+        x_text, y_text = match.groups()
+        if last is None and "*" in (x_text, y_text):
+            raise DefError(f"point with * first in: {statement[:80]}")
+        x = last[0] if x_text == "*" else int(x_text)
+        y = last[1] if y_text == "*" else int(y_text)
+        points.append((x, y))
+        last = (x, y)
+    return points
+
+
+def window(def_path, names_path, lef_path, output_path, reach):
+    """Holds every other net as special wiring, for a DEF whose die is a window
+    cut from the block. A held net's wiring statement is dropped when every
+    point of it lies more than REACH DEF units outside the die; the supply
+    nets are kept whole. Tracks start inside the die, and the gcell grid is
+    left to the router."""
+    parts, message = hold_parts(def_path, names_path, lef_path)
+    header = parts[0][1]
+    die = re.search(r"DIEAREA \( (-?[0-9]+) (-?[0-9]+) \) \( (-?[0-9]+) (-?[0-9]+) \) ;", header)
+    if not die:
+        raise DefError("no rectangular DIEAREA")
+    x_low, y_low, x_high, y_high = (int(value) for value in die.groups())
+
+    def near(point):
+        return (x_low - reach <= point[0] <= x_high + reach) and (y_low - reach <= point[1] <= y_high + reach)
+
+    specials = section(parts, "SPECIALNETS")
+    held_names = set()
+    kept_entries = []
+    dropped = 0
+    kept_statements = 0
+    for entry in specials[2]:
+        lines = entry.rstrip().rstrip(";").rstrip().split("\n")
+        name = entry_name(entry)
+        if re.search(r"\+ USE (POWER|GROUND)", lines[0]):
+            kept_entries.append(entry)
+            continue
+        held_names.add(name)
+        # A held net keeps its shapes and drops its connections, since pins
+        # of cells that reach past the die would stop the global router.
+        head = re.sub(r" \( \S+ \S+ \)", "", lines[0])
+        statements = []
+        for line in lines[1:]:
+            text = line.strip()
+            if text.startswith("+ ROUTED ") or text.startswith("+ FIXED ") or text.startswith("+ COVER "):
+                kind, body = text.split(None, 2)[1], text.split(None, 2)[2]
+            elif text.startswith("NEW "):
+                kind, body = None, text[4:]
+            else:
+                raise DefError(f"net {name}: unparsed special wiring line: {text[:80]}")
+            if body.startswith("+ RECT "):
+                numbers = [int(value) for value in re.findall(r"-?[0-9]+", body.split(None, 3)[3])]
+                points = [(numbers[0], numbers[1]), (numbers[2], numbers[3])] if len(numbers) == 4 else []
+                if len(numbers) != 4:
+                    raise DefError(f"net {name}: unparsed rectangle: {body[:80]}")
+                inside = not (points[1][0] < x_low - reach or points[0][0] > x_high + reach
+                              or points[1][1] < y_low - reach or points[0][1] > y_high + reach)
+            else:
+                points = statement_points(body)
+                if not points:
+                    raise DefError(f"net {name}: statement without points: {body[:80]}")
+                xs = [point[0] for point in points]
+                ys = [point[1] for point in points]
+                inside = not (max(xs) < x_low - reach or min(xs) > x_high + reach
+                              or max(ys) < y_low - reach or min(ys) > y_high + reach)
+            if inside:
+                statements.append((kind, body))
+            else:
+                dropped += 1
+        if not statements:
+            continue
+        kept_statements += len(statements)
+        kind = next((item for item, _ in statements if item), "ROUTED")
+        out = [head]
+        first = True
+        for item, body in statements:
+            if body.startswith("+ RECT "):
+                out.append(f"      + {item or kind} {body}")
+            elif first:
+                out.append(f"      + {kind} {body}")
+                first = False
+            else:
+                out.append(f"      NEW {body}")
+        kept_entries.append("\n".join(out) + " ;\n")
+    specials[2][:] = kept_entries
+
+    # Tracks from the first one inside the die
+    def clip_tracks(match):
+        axis, start, count, step, rest = match.group(1), int(match.group(2)), int(match.group(3)), \
+            int(match.group(4)), match.group(5)
+        low, high = (x_low, x_high) if axis == "X" else (y_low, y_high)
+        first = start + max(0, -(-(low - start) // step)) * step
+        last = min(start + (count - 1) * step, high)
+        if last < first:
+            return ""
+        return f"TRACKS {axis} {first} DO {(last - first) // step + 1} STEP {step}{rest}\n"
+
+    text = parts[0][1]
+    text = re.sub(r"^TRACKS (X|Y) (-?[0-9]+) DO ([0-9]+) STEP ([0-9]+)(.*)\n", clip_tracks, text, flags=re.M)
+    text = re.sub(r"^GCELLGRID .*\n", "", text, flags=re.M)
+    parts[0] = (None, text, [], "")
     write_parts(parts, output_path)
-    print(f"held {len(held)} nets as special, {len(found)} changed nets left to route, "
-          f"{len(kept) - len(found)} other nets without wiring")
+    print(f"{message}; window {x_low} {y_low} {x_high} {y_high}: {kept_statements} held wiring "
+          f"statements kept near it, {dropped} dropped")
 
 
 def entries_by_name(entries):
@@ -422,6 +538,13 @@ def main():
     command.add_argument("names_path", metavar="NETS")
     command.add_argument("lef_path", metavar="TECH_LEF")
     command.add_argument("output_path", metavar="OUTPUT")
+    command = commands.add_parser("window", help="as hold, for a DEF cut to a window: held wiring "
+                                  "far outside the die is dropped and the tracks start inside it")
+    command.add_argument("def_path", metavar="DEF")
+    command.add_argument("names_path", metavar="NETS")
+    command.add_argument("lef_path", metavar="TECH_LEF")
+    command.add_argument("output_path", metavar="OUTPUT")
+    command.add_argument("--reach", type=int, default=2000, help="DEF units outside the die that held wiring is kept")
     command = commands.add_parser("splice", help="the nets in NETS take their wiring from ROUTED_DEF")
     command.add_argument("def_path", metavar="DEF")
     command.add_argument("routed_path", metavar="ROUTED_DEF")
@@ -433,7 +556,7 @@ def main():
     command.add_argument("final_path", metavar="FINAL_DEF")
     command.add_argument("names_path", metavar="NETS", nargs="?")
     arguments = vars(parser.parse_args())
-    function = {"hold": hold, "splice": splice, "compare": compare}[arguments.pop("command")]
+    function = {"hold": hold, "window": window, "splice": splice, "compare": compare}[arguments.pop("command")]
     try:
         result = function(**arguments)
     except (DefError, OSError) as error:
