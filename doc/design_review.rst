@@ -220,8 +220,12 @@ frozen RTL.
        12 clock pins over 60 ps of slew at TT.
      - serious
      - One LVT buffer on the whole tree, gates LVT, every branch balanced at
-       both corners after the tree (``flow/clock_balance.tcl``).
-     - The project's clock figures and sign-off's clocks check
+       both corners after the tree (``flow/clock_balance.tcl``). The global
+       router routes a leaf as a signal from M2 up, so a leaf whose
+       registers read over the clock slew limit at TT is routed again on M4
+       to M7 in a window cut from the routed block (``flow/eco_clock.tcl``).
+     - The project's clock figures and sign-off's clocks check; run record
+       *Clock-leaf ECO*
    * - F4
      - 218 pins over the slew limit, 79 FF hold misses, because the ECO's
        repair did not run.
@@ -230,9 +234,12 @@ frozen RTL.
        parasitics. The insert-and-reroute ECO still restarts the detailed
        route over the whole block on this OpenROAD, so the ECO now repairs by
        threshold-voltage swaps alone, which change no wire. In the third pass
-       that met hold everywhere, but 62 slew violations at SS stay, on
-       weak drivers that the global-route repair passed on its estimate, and
-       this finding is open for slew.
+       that met hold everywhere, but 62 slew violations at SS stayed, on
+       weak drivers that the global-route repair passed on its estimate. The
+       global route now splits and sizes the nets that its repair leaves,
+       and the swap ECO swaps slew drivers one flavour a round for up to two
+       rounds; sign-off's electrical check passed on the sixth pass after
+       the rounds (18ff268).
      - Run records *ECO stage* and *Closure pass 51a24dd*, then sign-off's
        electrical and slack checks
    * - F5

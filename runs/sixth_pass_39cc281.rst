@@ -249,3 +249,25 @@ second round took ``_078362_`` on to SLVT, and the fresh read gave::
 
 No sign-off has run on it: the change reruns the ECO, finishing, views and
 sign-off (about 2 h), which the release did not wait for.
+
+Sign-off of the rounds (18ff268)
+--------------------------------
+
+``make -j3 signoff`` at 18ff268 reran the swap ECO with its two rounds,
+finishing, views and both sign-off loads on this pass's routed database
+(build folder of the release, 07:24 to 09:07). The swap ECO's closing read
+(``reports/5_eco.txt``)::
+
+  5_eco func after, read slow setup 2.7 tns 0.0 hold 14.3 tns 0.0 fast setup 133.7 tns 0.0 hold 6.5 tns 0.0 slew violations 0
+
+Sign-off gave SIGNOFF OPEN for both loads, 27 checks passed in each, with
+``clocks`` the only open check (the five clock pins at 61.9 ps at TT) and
+``electrical`` passing (25 of 25 items). Setup +2.5 ps at SS (func and
+bist, ``bucket_in_tdata[55]`` into ``u_sort_engine.u_load.beat_data[55]_reg``),
++93.2 ps at TT and +134.1 ps at FF; hold +14.1 ps at SS and +6.5 ps at FF.
+Every own check passed (SLVT 1.40%, merge compare +21.4 ps, clock figures,
+scan shift, BIST with its stuck-bit run, capture and reset unknowns). The
+electrical row of ``signoff/pending`` was removed before the run. The
+clock-slew miss had its fourth attempt next (`Clock-leaf ECO`_).
+
+.. _Clock-leaf ECO: clock_leaf_eco.rst
