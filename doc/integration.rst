@@ -115,8 +115,9 @@ scan leaves the registers in an arbitrary state. In function and memory BIST
 The block balances its tree so that every register lies within 50 ps of
 the mean ``core_clk`` arrival. The top balances its own tree to the clock
 pins against the insertion delay below, which the Liberty views also carry.
-These are the register arrivals of the release database (sixth pass, flow
-725b1fc with its swap ECO), from the project's clock figures on extracted
+These are the register arrivals of the release 1.1 database (sixth pass,
+flow 725b1fc, with the clock-leaf and swap ECOs of c56019a), from the
+project's clock figures on extracted
 wires with each corner's libraries loaded alone (``make checks``, targets
 ``check-clocks`` and ``check-clocks-corners``):
 
@@ -129,7 +130,7 @@ clock          sinks   SS min/mean/max (ps)    TT min/mean/max (ps)    FF min/me
 
 The farthest register lies 39.3 ps from the mean ``core_clk`` arrival at SS,
 32.5 ps at TT and 29.0 ps at FF. In shift and capture ``test_clk`` reaches
-the core registers through the clock muxes at 592.3 ps on average at SS
+the core registers through the clock muxes at 592.2 ps on average at SS
 (435.2 ps at TT, 346.8 ps at FF), about 30 ps after ``core_clk`` does, and
 the ring registers at 641.7 ps (453.0 ps, 348.5 ps).
 

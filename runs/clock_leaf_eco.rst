@@ -85,10 +85,39 @@ clock came earlier, and the scan hop ``compare_record[33]_reg/QN`` into
 capture); the swap ECO's hold passes, run after the clock-leaf ECO, take it
 back to the +6.5 ps that the stage reached before.
 
+Sign-off (c56019a)
+------------------
+
+``make -j3 signoff`` at c56019a, with the clocks row of ``signoff/pending``
+removed, from this run's ECO databases copied into the build folder whose
+stages matched the checkout's content (finishing, views and both loads,
+09:08 to 11:11, with the func load's ``--release`` run beside it). Excerpt
+in ``runs/signoff_c56019a_summary.txt``, figures in ``runs/signoff.csv``.
+
+- SIGNOFF PASS for ``func`` and for ``shift``, 28 checks passed in each,
+  none open; ``clocks`` 32 of 32 items, ``electrical`` 25 of 25.
+- Setup +2.5 ps at SS in func and bist (``bucket_in_tdata[55]`` into
+  ``u_sort_engine.u_load.beat_data[55]_reg``), +94.2 ps at TT, +134.7 ps at
+  FF; shift +781.4 ps and capture +362.4 ps at SS.
+- Hold +14.1 ps at SS and +6.5 ps at FF in func and bist; +8.5 ps at SS and
+  +6.5 ps at FF in shift and capture.
+- IR drop: func 2.02% VDD, 1.72% VSS; shift 0.30% VDD, 0.26% VSS. Power
+  143.1 mW (func) and 20.3 mW (shift), estimates on the fakeram views.
+- DRC 0 judged markers; the deck runs on a sample of the die's 10 um
+  windows, and whether the sample held the ECO's window was not read.
+- Every own check passed: interface, reset and capture unknowns, SLVT
+  (1,314 of 93,656 cells, 1.40%), merge compare (+21.4 ps), clock figures at
+  SS, TT and FF (``core_clk`` 562.1 / 413.3 / 330.0 ps mean, farthest
+  register 39.3 / 32.5 / 29.0 ps off it, as before the ECO), BIST with its
+  stuck-bit run, and scan shift over all 16 chains.
+
 Checks seen to fail
 -------------------
 
-The route step's edge check fails as it must: the same window DEF routed
+The window step's parse stopped on its first run with "unparsed
+rectangle" on a held net's patch, before its rectangle parse was mended,
+so a wiring line that it cannot read stops it. The route step's edge check
+fails as it must: the same window DEF routed
 with its window shrunk to 5.2 to 10.0 um by 80.0 to 84.5 um stopped with
 FLW-0043 (the leaf comes within 1 um of the window's edge). The copy's
 compare (FLW-0044) and the marker check (FLW-0042) have not been seen to

@@ -69,6 +69,7 @@ swap ECO, 725b1fc               ECO         +2.7 [5]    0 [5]         +6.5 [5]  
 sign-off, 725b1fc [13]          final       +2.5        0             +6.5       --        0      14,480            `Release 1.0`_
 sign-off, 18ff268 [14]          final       +2.5        0             +6.5       --        0      --                `Sixth pass`_
 clock-leaf ECO, c56019a [15]    ECO         +2.7 [5]    0 [5]         +6.5 [5]   --        0      --                `Clock-leaf ECO`_
+sign-off, c56019a [16]          final       +2.5        0             +6.5       --        0      14,480            `Release 1.1`_
 ==============================  ==========  ==========  ============  =========  ========  =====  ================  ======================
 
 .. _First synthesis: first_synthesis.rst
@@ -89,6 +90,7 @@ clock-leaf ECO, c56019a [15]    ECO         +2.7 [5]    0 [5]         +6.5 [5]  
 .. _Sixth pass: sixth_pass_39cc281.rst
 .. _Release 1.0: release_1_0.rst
 .. _Clock-leaf ECO: clock_leaf_eco.rst
+.. _Release 1.1: release_1_1.rst
 
 [1] before the tree stage's repair; the ECO of 2fef320 failed on its own SPEF (STA-1670).
 [2] placement parasitics on the routed database.
@@ -105,6 +107,7 @@ clock-leaf ECO, c56019a [15]    ECO         +2.7 [5]    0 [5]         +6.5 [5]  
 [13] SIGNOFF OPEN for both loads: setup and hold met in every mode and corner; open are 8 slew pins at SS (320.8 ps) and 5 clock pins at TT (61.9 ps).
 [14] the swap ECO with two rounds of slew swaps on the routed database of 725b1fc; SIGNOFF OPEN for both loads, clocks the only open check (5 pins at 61.9 ps at TT), electrical passing.
 [15] one clock leaf routed again on M4 to M7 in a window (0 router markers there), then the swap ECO; figures from the swap ECO's closing read, the leaf's registers at 22.1 ps of clock slew at TT.
+[16] SIGNOFF PASS for both loads, every own check passing; release 1.1.
 
 Records that belong to no single row: `scan_enable held low`_ (the case in
 func, its path reports and the buffer tree) and `Worst paths dee010a`_ (each

@@ -15,11 +15,11 @@ shofar_smd-func,exceptions,10
 shofar_smd-func,hold_slack_ns,0.006468
 shofar_smd-func,max_delays_ns,1
 shofar_smd-func,period_ns,1
-shofar_smd-func,power_mw,143.125
-shofar_smd-func,setup_slack_ns,0.002546
+shofar_smd-func,power_mw,143.12
+shofar_smd-func,setup_slack_ns,0.002528
 shofar_smd-func,synth_cells,82000
 shofar_smd-func,timed_endpoints,188415
-shofar_smd-func,wire_length_um,959887
+shofar_smd-func,wire_length_um,959873
 shofar_smd-shift,bench_bucket_cycles,2612
 shofar_smd-shift,bench_channel_latency,2
 shofar_smd-shift,bench_ingest_pct,99.2
@@ -36,8 +36,8 @@ shofar_smd-shift,exceptions,10
 shofar_smd-shift,hold_slack_ns,0.006468
 shofar_smd-shift,max_delays_ns,1
 shofar_smd-shift,period_ns,1
-shofar_smd-shift,power_mw,20.3052
-shofar_smd-shift,setup_slack_ns,0.002546
+shofar_smd-shift,power_mw,20.3046
+shofar_smd-shift,setup_slack_ns,0.002528
 shofar_smd-shift,synth_cells,82000
 shofar_smd-shift,timed_endpoints,188415
-shofar_smd-shift,wire_length_um,959887
+shofar_smd-shift,wire_length_um,959873
