@@ -119,9 +119,12 @@ rectangle" on a held net's patch, before its rectangle parse was mended,
 so a wiring line that it cannot read stops it. The route step's edge check
 fails as it must: the same window DEF routed
 with its window shrunk to 5.2 to 10.0 um by 80.0 to 84.5 um stopped with
-FLW-0043 (the leaf comes within 1 um of the window's edge). The copy's
-compare (FLW-0044) and the marker check (FLW-0042) have not been seen to
-fail.
+FLW-0043 (the leaf comes within 1 um of the window's edge). The marker
+check fails as it must: the same window DEF with a held net added whose
+wiring blankets M1 to M4 over the leaf's driver (52 to 58 um by 69.5 to
+72.5 um) stopped with FLW-0042 on 4 router markers; with the blanket on M1
+alone and over a smaller box, the router found another way in and ended
+with no marker. The copy's compare (FLW-0044) has not been seen to fail.
 
 Weaknesses
 ----------
