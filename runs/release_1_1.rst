@@ -153,7 +153,11 @@ and for the shift load after them (six jobs,
 
 Its ``record`` check compared the run's figures with ``runs/signoff.csv``
 as ``make signoff`` had just written it, and passed 23 of 23. The shift
-load's release run had not ended when this record was written.
+load's ended at 12:55, after 1 h 41 min on six jobs::
+
+  SIGNOFF PASS shofar_smd-shift: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+with its ``record`` check at 23 of 23 as well.
 
 .. _signoff_c56019a_summary.txt: signoff_c56019a_summary.txt
 .. _Sixth pass: sixth_pass_39cc281.rst

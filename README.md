@@ -10,12 +10,12 @@ copies, one per channel.
 
 ![final block, sixth pass (flow 725b1fc; the ECOs of c56019a change one wire and some cells' flavours, not the picture)](runs/6_final_725b1fc.png)
 
-**Release 1.1** is the commit tagged `v1.1`, named under *Release* below.
+**Release 1.1** is commit abbf0b0 (tag `v1.1`), named under *Release* below.
 Its sign-off (`make signoff` at c56019a: RTL 4942da7, the sixth pass's
 routed layout of flow 725b1fc with the clock-leaf ECO and the swap ECO)
 gives **SIGNOFF PASS for both power loads**, 28 checks passed in each, and
 every own check passes (`runs/release_1_1.rst`, `runs/signoff.csv`).
-`signoff run --release` on the func load gives SIGNOFF PASS as well. The
+`signoff run --release` gives SIGNOFF PASS on both loads as well. The
 run began from a build folder whose stages matched the checkout's content;
 a rebuild of every stage from an empty folder (about 8 h) was not run for
 the release.
@@ -94,7 +94,7 @@ the checkout is reused.
 
 ## Release
 
-Release 1.1 is the commit tagged `v1.1`. Its figures are those of the
+Release 1.1 is commit abbf0b0 (tag `v1.1`). Its figures are those of the
 sign-off at c56019a (`runs/release_1_1.rst`): SIGNOFF PASS for both loads.
 The commits from c56019a to the release change records, documents and the
 pending list, and no flow stage. Release 1.0 (0c8cc0f, tag `v1.0`) was not
