@@ -104,7 +104,9 @@ in ``runs/signoff_c56019a_summary.txt``, figures in ``runs/signoff.csv``.
 - IR drop: func 2.02% VDD, 1.72% VSS; shift 0.30% VDD, 0.26% VSS. Power
   143.1 mW (func) and 20.3 mW (shift), estimates on the fakeram views.
 - DRC 0 judged markers; the deck runs on a sample of the die's 10 um
-  windows, and whether the sample held the ECO's window was not read.
+  windows. That sample (109 of 544 windows) held none of the leaf's 44
+  wire segments, read afterwards from the window files and the final DEF;
+  a second draw that does hold them is recorded below.
 - Every own check passed: interface, reset and capture unknowns, SLVT
   (1,314 of 93,656 cells, 1.40%), merge compare (+21.4 ps), clock figures at
   SS, TT and FF (``core_clk`` 562.1 / 413.3 / 330.0 ps mean, farthest
@@ -124,7 +126,8 @@ check fails as it must: the same window DEF with a held net added whose
 wiring blankets M1 to M4 over the leaf's driver (52 to 58 um by 69.5 to
 72.5 um) stopped with FLW-0042 on 4 router markers; with the blanket on M1
 alone and over a smaller box, the router found another way in and ended
-with no marker. The copy's compare (FLW-0044) has not been seen to fail.
+with no marker. The copy's compare (FLW-0044) has not been seen to fail
+(Later probes, below).
 
 Weaknesses
 ----------
@@ -138,7 +141,43 @@ Weaknesses
   them at default spacing. Sign-off's DRC judges the kit's rules, not the
   tree's wider spacing.
 - The window route's legality rests on the router's own check in the
-  window and on sign-off's DRC deck, which samples windows of the die.
+  window and on sign-off's DRC deck, which samples windows of the die; one
+  draw of that deck has held the leaf's driver end (below), the rest of
+  its 44.8 um of M6 and 13.1 um of M5 has not been judged by it.
+- The copy's compare (FLW-0044) has still not been seen to fail (below).
+
+Later probes
+------------
+
+Both were run on the release 1.1 databases (the routed block of flow
+725b1fc with this ECO, c56019a).
+
+DRC over the leaf. The sign-off's windows were read back from their GDS
+files (the bounding box of the V2 layer in each): three of them overlap
+the ECO's window, and none holds a segment of the leaf. The deck was
+therefore run once more with another draw,
+``signoff run signoff/shofar_smd.toml -D load=func --only drc --seed 1``:
+PASS, 3 of 3 items, 881 s, 0 judged markers (179,942 markers in 16 rules
+that stock blocks break too, not judged). Its window 40
+(51.5 to 60.5 um by 66.1 to 76.8 um) holds 11 of the leaf's 44 segments:
+the via stack at its driver, ``clkbuf_4_2__f_u_binner.u_bucket_map.compare_clock``
+(54.1, 70.8 um), and the east end of its M6 run. Of the unjudged markers
+in that window, one ``V5.M6.AUX.2`` lies on the leaf's own V5 via, a rule
+with 182 markers in that window.
+
+The copy's compare. A pair of databases was built whose blocks each gained
+one via at the same index under different names (``probe_window_via`` in
+the window's block, ``probe_route_via`` in the routed block), with the
+leaf's window wire encoded again to use the window's via. The splice step
+on that pair passed the compare: ``dbWire append`` copied the block via by
+its name, so the copy matched its source. The step then stopped reading
+back its own SPEF (STA-1670); the probe's wire, one point and one via, was
+the only change, and the syntax error was not followed further. A pair
+whose technologies number one via differently could not be built: with a
+technology via created in the session (``dbTechVia_create``) and used by
+the window wire, the wire's via read back without a name once the
+database had been written and read. The compare therefore stays unseen to
+fail.
 
 .. _Release 1.0: release_1_0.rst
 .. _Sixth pass: sixth_pass_39cc281.rst
