@@ -1,0 +1,49 @@
+Release 1.1 rebuilt from a clean checkout
+=========================================
+
+The release commit abbf0b0 (tag ``v1.1``) was cloned into an empty folder
+and built with ``make -j3 signoff`` on 15 cores, starting at 13:21 UTC on
+2026-12-25 with no build folder. Every stage ran from the checkout's files;
+nothing was copied in. Stage ends, from the products' times:
+
+==============================  ========  =====================================
+stage                           ended     reproduction against the release's build folder
+==============================  ========  =====================================
+synthesis                       13:22:19  ``1_synth.v`` byte-identical (MD5)
+floorplan                       13:23:48  ``2_floorplan.odb`` identical
+scan flops                      13:25:19  ``2_scan.odb`` identical
+placement                       13:38:03  ``3_place.odb`` identical
+chain stitch                    13:38:14  ``3_stitch.odb`` identical
+clock tree and func repair      13:56:12  ``4_1_cts.odb`` identical
+mode passes                     14:11:01  ``4_cts.odb`` identical
+global route and repair         14:37:29  see below
+detailed route                  18:24:54  see below
+clock-leaf ECO                  18:27:17  same leaf, same report
+swap ECO                        18:33:42  same flavour swaps
+==============================  ========  =====================================
+
+Global route. ``5_1_grt.odb`` is not byte-identical to the release's: 5,571
+of its 109,169,239 bytes differ, in lists of object numbers (groups of the
+same numbers in another order). Its log is line for line the same apart
+from the router's runtime (2 min 44 s against 3 min 11 s), the route guides
+(``5_1_route.guide``) are byte-identical, and so are its figures (SS setup
++15.8 ps, hold +21.0 ps; FF setup +148.0 ps, hold +9.7 ps).
+
+Detailed route. 3 h 40 min at fourteen threads, peak 46.9 GB (the
+release's route: 4 h 14 min, 47.7 GB). The marker counts after each of the
+13 passes are the release's, pass for pass (33,686, 4,764, 3,542, 505, 215,
+114, 91, 29, 12, 8, 7, 7, 0), and the stage's figures on the placement
+estimate are the same (SS setup -14.9 ps, hold -38.9 ps; FF setup
++171.4 ps, hold -56.5 ps; the swap ECO repairs on the extracted wires).
+``5_route.odb`` has the release's size, 165,034,257 bytes, and differs in
+4,255 bytes, again in object lists.
+
+ECOs. The clock-leaf ECO chose the same net
+(``clknet_4_2__leaf_u_binner.u_bucket_map.compare_clock``) and wrote the
+same report, and the swap ECO made the same flavour swaps
+(``5_eco_swaps.txt`` identical).
+
+
+Sign-off. Finishing, the views and the sign-off of both loads with the own
+checks follow in the same ``make`` run; they had not ended when this
+section was written, and their result is not yet recorded here.
