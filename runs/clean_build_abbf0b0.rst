@@ -20,6 +20,8 @@ global route and repair         14:37:29  see below
 detailed route                  18:24:54  see below
 clock-leaf ECO                  18:27:17  same leaf, same report
 swap ECO                        18:33:42  same flavour swaps
+finishing and GDS               18:39:54  ``6_final.def`` byte-identical
+views                           18:47:51  identical but for dates
 ==============================  ========  =====================================
 
 Global route. ``5_1_grt.odb`` is not byte-identical to the release's: 5,571
@@ -44,6 +46,15 @@ same report, and the swap ECO made the same flavour swaps
 (``5_eco_swaps.txt`` identical).
 
 
-Sign-off. Finishing, the views and the sign-off of both loads with the own
-checks follow in the same ``make`` run; they had not ended when this
-section was written, and their result is not yet recorded here.
+Final database and views. ``6_final.def``, written from the final
+database, is byte-identical to the release's, so the layout, netlist and
+placement are the same; ``6_final.odb`` differs in the same 4,255 bytes of
+object lists. The GDS files have the same 18,827,098 records and differ
+only in the date fields of the library's and the 201 structures' headers
+(BGNLIB, BGNSTR). Of the views, the netlist, LEF, Liberty models and SDC
+files are byte-identical to the release's, and the SPEF files differ only
+in their ``*DATE`` line.
+
+Sign-off. The sign-off of both loads with the own checks began at about
+18:48 in the same ``make`` run; it had not ended when this section was
+written, and its result is not yet recorded here.
