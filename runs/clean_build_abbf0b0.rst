@@ -55,6 +55,36 @@ only in the date fields of the library's and the 201 structures' headers
 files are byte-identical to the release's, and the SPEF files differ only
 in their ``*DATE`` line.
 
-Sign-off. The sign-off of both loads with the own checks began at about
-18:48 in the same ``make`` run; it had not ended when this section was
-written, and its result is not yet recorded here.
+Sign-off. The sign-off of both loads and the own checks ran from 18:48 in
+the same ``make`` run, and the run ended at 20:00:07 with exit status 0,
+6 h 39 min after it began::
+
+  SIGNOFF PASS shofar_smd-func: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+  SIGNOFF PASS shofar_smd-shift: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+Every own check passed: interface (42 ports, 2,054 bits), reset unknowns
+on the RTL and the final netlist, SLVT (1,314 of 93,656 cells, 1.40%), merge
+compare (+21.4 ps), clock figures at SS, TT and FF (utilization 55.20%),
+BIST on all 12 SRAMs with its stuck-bit run (result 020), scan shift over
+16 chains (spread 0.08%) and the capture of 19,315 bits with none unknown.
+
+The excerpt generated from the two reports by ``scripts/signoff_summary.py``
+is `signoff_abbf0b0_clean_summary.txt`_; apart from its header line and the
+lock row it is line for line the excerpt of the release's sign-off
+(`signoff_c56019a_summary.txt`_), every figure included (setup +2.5 ps at
+SS, hold +6.5 ps at FF, IR drop 2.02% VDD in the functional load). The
+figures that ``--record`` wrote are those already in ``runs/signoff.csv``.
+
+The lock check is not applicable here, where the release's sign-off
+passed it: the clone lay in a folder with no locked limits beside it, and
+the check's note reads "there is no ../shared/lock, so nothing was
+compared". The locked limits themselves are the repository's copy, which
+the lock comparison in the working checkout passed in the same session
+(``signoff lock``: LOCK PASS, 0 of 1 locked files missing or changed).
+
+Not run on this rebuild: ``signoff run --release`` (run on the release's
+own sign-off for both loads, `Release 1.1`_).
+
+.. _signoff_abbf0b0_clean_summary.txt: signoff_abbf0b0_clean_summary.txt
+.. _signoff_c56019a_summary.txt: signoff_c56019a_summary.txt
+.. _Release 1.1: release_1_1.rst

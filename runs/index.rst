@@ -70,6 +70,7 @@ sign-off, 725b1fc [13]          final       +2.5        0             +6.5      
 sign-off, 18ff268 [14]          final       +2.5        0             +6.5       --        0      --                `Sixth pass`_
 clock-leaf ECO, c56019a [15]    ECO         +2.7 [5]    0 [5]         +6.5 [5]   --        0      --                `Clock-leaf ECO`_
 sign-off, c56019a [16]          final       +2.5        0             +6.5       --        0      14,480            `Release 1.1`_
+clean rebuild, abbf0b0 [17]     final       +2.5        0             +6.5       0         0      14,480            `Clean rebuild`_
 ==============================  ==========  ==========  ============  =========  ========  =====  ================  ======================
 
 .. _First synthesis: first_synthesis.rst
@@ -91,6 +92,7 @@ sign-off, c56019a [16]          final       +2.5        0             +6.5      
 .. _Release 1.0: release_1_0.rst
 .. _Clock-leaf ECO: clock_leaf_eco.rst
 .. _Release 1.1: release_1_1.rst
+.. _Clean rebuild: clean_build_abbf0b0.rst
 
 [1] before the tree stage's repair; the ECO of 2fef320 failed on its own SPEF (STA-1670).
 [2] placement parasitics on the routed database.
@@ -108,6 +110,7 @@ sign-off, c56019a [16]          final       +2.5        0             +6.5      
 [14] the swap ECO with two rounds of slew swaps on the routed database of 725b1fc; SIGNOFF OPEN for both loads, clocks the only open check (5 pins at 61.9 ps at TT), electrical passing.
 [15] one clock leaf routed again on M4 to M7 in a window (0 router markers there), then the swap ECO; figures from the swap ECO's closing read, the leaf's registers at 22.1 ps of clock slew at TT.
 [16] SIGNOFF PASS for both loads, every own check passing; release 1.1.
+[17] release 1.1 built by make -j3 signoff from a clean checkout into an empty folder in 6 h 39 min; SIGNOFF PASS for both loads (lock not applicable there), every own check passing, the final DEF byte-identical to the release's.
 
 Records that belong to no single row: `scan_enable held low`_ (the case in
 func, its path reports and the buffer tree) and `Worst paths dee010a`_ (each

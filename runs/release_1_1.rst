@@ -24,10 +24,11 @@ How the run was made
 - The commits after c56019a change records, documents and the pending list,
   and no flow stage.
 - A rebuild of every stage from an empty folder was not run for this
-  release: on this machine it takes about 8 h (global route 1 h 25 min,
-  detailed route 4 h 15 min, ECOs to views 35 min, sign-off 1 h 30 min),
-  longer than one working session. CI builds through placement from a
-  clean checkout.
+  sign-off. It was run afterwards on the release commit itself: ``make
+  -j3 signoff`` from a clean checkout of abbf0b0 into an empty folder took
+  6 h 39 min and gave SIGNOFF PASS for both loads with every own check
+  passing, the final DEF byte-identical to this sign-off's (`Clean
+  rebuild`_).
 
 Verdicts::
 
@@ -162,3 +163,4 @@ with its ``record`` check at 23 of 23 as well.
 .. _signoff_c56019a_summary.txt: signoff_c56019a_summary.txt
 .. _Sixth pass: sixth_pass_39cc281.rst
 .. _Clock-leaf ECO: clock_leaf_eco.rst
+.. _Clean rebuild: clean_build_abbf0b0.rst

@@ -16,9 +16,12 @@ routed layout of flow 725b1fc with the clock-leaf ECO and the swap ECO)
 gives **SIGNOFF PASS for both power loads**, 28 checks passed in each, and
 every own check passes (`runs/release_1_1.rst`, `runs/signoff.csv`).
 `signoff run --release` gives SIGNOFF PASS on both loads as well. The
-run began from a build folder whose stages matched the checkout's content;
-a rebuild of every stage from an empty folder (about 8 h) was not run for
-the release.
+release commit was then built again by `make -j3 signoff` from a clean
+checkout into an empty folder (6 h 39 min): SIGNOFF PASS for both loads,
+every own check passing, the same figures, and a final DEF byte-identical
+to the release's (`runs/clean_build_abbf0b0.rst`). The lock check is not
+applicable in a clone with no locked limits beside it; `signoff lock` in
+the working checkout passes.
 
 Thin margins: setup +2.5 ps at SS, hold +6.5 ps at FF, signal slew 319.2 ps
 against 320 at SS. Still listed in `signoff/pending`, with no sign-off check
@@ -28,7 +31,7 @@ not finished a route on this OpenROAD.
 
 | target | bar | measured | run, commit | state |
 |---|---|---|---|---|
-| sort throughput | at most 538 cycles a pass | 522 (2,612 cycles, 5 passes) | release 1.1 sign-off (c56019a) | met |
+| sort throughput | at most 538 cycles a pass | 522 (2,612 cycles, 5 passes) | release 1.1 sign-off (c56019a); the clean rebuild of abbf0b0 reads the same | met |
 | ingest | at least 98% | 99.2% | same | met |
 | pass-through latency | exactly 2 cycles | 2 | same | met |
 | bench and coverage | every run passes, 90% of lines and branches | 17 of 17 bench items, coverage 3 of 3 | same | met |
@@ -81,14 +84,11 @@ make checks      # the project's own checks on build/flow's final netlist and da
 make views       # hand-off views in build/flow/views; make check-views reads them back
 ```
 
-On 15 cores and 47 GB, an empty build folder reaches global route in about
-1 h 25 min at eight threads (fifth pass), and the detailed route takes about
-4 h 15 min at fourteen, with a peak of 47.7 GB; the clock-leaf ECO (4 min),
-the swap ECO, finishing and views add about 35 min and the sign-off about
-1 h 30 min to 1 h 50 min (sixth pass). A whole build from an empty folder
-(about 8 h) has not been run for the release; the release's sign-off began
-after the ECOs, from a build folder whose stages matched the checkout's
-content (`runs/release_1_1.rst`). Stages rerun only
+On 15 cores and 47 GB, `make -j3 signoff` from a clean checkout of the
+release took 6 h 39 min: global route ended after 1 h 16 min, the detailed
+route took 3 h 40 min at fourteen threads with a peak of 46.9 GB, the ECOs,
+finishing and views 23 min, and the sign-off of both loads beside the own
+checks 1 h 12 min (`runs/clean_build_abbf0b0.rst`). Stages rerun only
 when the content of their inputs changes, so a build folder that outlives
 the checkout is reused.
 
@@ -97,6 +97,8 @@ the checkout is reused.
 Release 1.1 is commit abbf0b0 (tag `v1.1`). Its figures are those of the
 sign-off at c56019a (`runs/release_1_1.rst`): SIGNOFF PASS for both loads.
 The commits from c56019a to the release change records, documents and the
-pending list, and no flow stage. Release 1.0 (0c8cc0f, tag `v1.0`) was not
+pending list, and no flow stage. Built again from a clean checkout of
+abbf0b0, it gave SIGNOFF PASS for both loads with the same figures
+(`runs/clean_build_abbf0b0.rst`). Release 1.0 (0c8cc0f, tag `v1.0`) was not
 signed off: it left 5 clock pins at 61.9 ps at TT and 8 signal pins at
 320.8 ps at SS (`runs/release_1_0.rst`).
