@@ -83,11 +83,11 @@
       "+test=bucket_sizes",
       "+test=flush",
       "+test=duplicates",
-      "+test=core_reset",
+      "+test=core_reset +then=reset_offer",
       "+test=ring_reset",
       "+test=ring_handshake",
       "+test=registers",
-      "+test=bist",
+      "+test=bist +then=bist_twice",
       "+test=shift_load",
       "+test=random +seed=3"
     ]

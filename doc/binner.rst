@@ -29,7 +29,8 @@ port                     dir    use
 ``record_in_*``          both   the block's input stream, ``tready`` from
                                 registers only
 ``stage_out_*``          both   the block's staging stream, every output from a
-                                register
+                                register, ``tvalid`` also forced low by the
+                                core reset
 ``split_write``          in     one-cycle strobe that loads ``split_write_data``
                                 into split point ``split_index``
 ``split_index``          in     split point to write or read (0 to 62)

@@ -73,6 +73,12 @@ sets both of its flops as soon as its active-low input falls and clears them
 on the first and second clock edges after the input rises, so its output
 asserts at once and releases on the second edge.
 
+Registers clear on the next edge, so a stream control that leaves the block
+would stay high for up to a cycle after ``core_rst_n`` falls. The five stream
+controls named in *Shofar-SMD interface* (Resets) therefore take the core
+reset in their output logic: each ``tvalid`` is its valid register ANDed with
+the inverted reset, and each input ``tready`` is ANDed with it too.
+
 ==============================================  ==================  ============================
 instance                                        clock               input
 ==============================================  ==================  ============================
@@ -277,6 +283,9 @@ read puts the expected background on ``bist_data`` and raises
 ``bist_compare``, and the wrapper delays both to meet the read data. Fails
 are collected per macro while the test runs. ``BIST_RESULT`` shows the
 previous result until the end, because only then is the new one copied.
+``STATUS[4]`` and ``STATUS[5]`` are masked with ``bist_running``, so a host
+that polls for done during a second run without a core reset waits for the
+new result.
 
 =================  =======  =========  ===============
 kind               words    cycles     ``fail`` bits

@@ -180,6 +180,11 @@ run                 drives and checks                                   covers
                     A 1 ns reset pulse between ring edges with a read
                     in service. Beats offered on both inputs, with all
                     outputs ready, in the first cycle after release.
+                    Then ``reset_offer``: ten core resets that fall
+                    between edges while a ``stage_out`` burst is
+                    offered, held 300 ns or ended before the next
+                    edge, with the five stream controls checked low
+                    at the fall and at every edge after it.
 ``ring_reset``      A ring reset with packets in flight while records   reset rules
                     and buckets flow. Packets for other nodes go on
                     being forwarded during the reset, a request that
@@ -214,7 +219,11 @@ run                 drives and checks                                   covers
                     both inputs are never taken until the core reset,
                     and flush and clear are REFUSED. It ends with no
                     fail bits, and a core reset and checked traffic
-                    follow.
+                    follow. Then ``bist_twice``: two runs by the host
+                    procedure without a core reset, every poll before
+                    the end reading ``STATUS[4]`` and ``[5]`` low and
+                    done coming at least 2,560 cycles after the
+                    start.
 ``shift_load``      ``test_mode`` and ``scan_enable`` high and random   shift power load
                     ``scan_in`` for 3,000 ``test_clk`` cycles after a
                     short reset. Only a clean finish is checked.

@@ -130,7 +130,11 @@ module control_registers
     end
   end
 
-  assign bist_failed = bist_done && bist_fail != 12'd0;
+  // STATUS[4] and [5] report the last completed test and are low while a
+  // test runs; BIST_RESULT keeps the last result until the new one is in.
+  logic bist_finished;
+  assign bist_finished = bist_done && !bist_running;
+  assign bist_failed = bist_finished && bist_fail != 12'd0;
 
   // Access
   access_state_t access_state;
@@ -178,7 +182,7 @@ module control_registers
     case (access_address)
       ADDRESS_IDENT: read_value = IDENT_VALUE;
       ADDRESS_PARAMS: read_value = {16'd0, 8'd64, merge_passes, merge_ways};
-      ADDRESS_STATUS: read_value = {25'd0, oversize_seen, bist_failed, bist_done, bist_running, clearing, flush_busy, block_idle};
+      ADDRESS_STATUS: read_value = {25'd0, oversize_seen, bist_failed, bist_finished, bist_running, clearing, flush_busy, block_idle};
       ADDRESS_BIST_RESULT: read_value = {15'd0, bist_done, 4'd0, bist_fail};
       ADDRESS_REPLACEMENTS: read_value = replacements_count;
       ADDRESS_OVERSIZE: read_value = oversize_count;

@@ -19,15 +19,20 @@ module stage_output (
 );
 
   logic upper_kept;
+  logic offer_valid;
 
-  assign beat_take = beat_valid & (!stage_out_tvalid | stage_out_tready);
+  // The handshake uses the valid register. The port is that register with
+  // the synchronized reset, which is asserted asynchronously, so tvalid drops
+  // when core_rst_n falls rather than at the next edge.
+  assign beat_take = beat_valid & (!offer_valid | stage_out_tready);
+  assign stage_out_tvalid = offer_valid & !reset;
   assign stage_out_tkeep = {{16{upper_kept}}, 16'hFFFF};
 
   always_ff @(posedge clock) begin
     if (reset)
-      stage_out_tvalid <= 1'b0;
-    else if (!stage_out_tvalid || stage_out_tready)
-      stage_out_tvalid <= beat_valid;
+      offer_valid <= 1'b0;
+    else if (!offer_valid || stage_out_tready)
+      offer_valid <= beat_valid;
   end
 
   // Framing resets too, so no control output is unknown while tvalid is low.

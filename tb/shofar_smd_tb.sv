@@ -84,6 +84,7 @@ module shofar_smd_tb;
 
   // bench state
   string test_name = "workload";
+  string then_name = "";
   int unsigned seed = 1;
   int errors = 0;
   random_source rng;
@@ -237,6 +238,47 @@ module shofar_smd_tb;
         error("duplicate_out_tvalid high in core reset");
     end
   end
+
+  // Stream ports from the fall of core_rst_n. The block is in reset from the
+  // fall itself, so every edge is checked, the first one included.
+  bit fall_watch = 0;
+  int fall_edges = 0;
+  string fall_trial = "";
+
+  always @(posedge core_clk) begin
+    if (fall_watch) begin
+      fall_edges++;
+      reset_ports_low($sformatf("%s, at edge %0d after core_rst_n fell", fall_trial, fall_edges), 1);
+    end
+  end
+
+  task automatic reset_ports_low(string when, bit at_edge);
+    string high = "";
+    if (record_in_tready)
+      high = {high, " record_in_tready"};
+    if (bucket_in_tready)
+      high = {high, " bucket_in_tready"};
+    if (stage_out_tvalid)
+      high = {high, " stage_out_tvalid"};
+    if (sorted_out_tvalid)
+      high = {high, " sorted_out_tvalid"};
+    if (duplicate_out_tvalid)
+      high = {high, " duplicate_out_tvalid"};
+    if (high != "")
+      error($sformatf("%s: high in core reset:%s", when, high));
+
+    // handshakes
+    if (at_edge && record_in_tvalid && record_in_tready)
+      error($sformatf("%s: record_in beat taken in core reset", when));
+    if (at_edge && bucket_in_tvalid && bucket_in_tready)
+      error($sformatf("%s: bucket_in beat taken in core reset", when));
+    if (at_edge && stage_out_tvalid && stage_out_tready)
+      error($sformatf("%s: stage_out beat taken in core reset", when));
+    if (at_edge && sorted_out_tvalid && sorted_out_tready)
+      error($sformatf("%s: sorted_out beat taken in core reset", when));
+    if (at_edge && duplicate_out_tvalid && duplicate_out_tready)
+      error($sformatf("%s: duplicate_out beat taken in core reset", when));
+  endtask
 
   // Records in, and the binner output
   logic stage_held = 0;
@@ -1270,6 +1312,128 @@ module shofar_smd_tb;
       error($sformatf("RECORDS reads %0d after reset, expected %0d", value, records_accepted));
   endtask
 
+  localparam int READY_LOW = 0;
+  localparam int READY_FLOWING = 1;
+  localparam int READY_AT_FALL = 2;
+
+  // A core reset that falls between two edges while stage_out offers a burst.
+  // With READY_LOW beat 0 is held, with READY_FLOWING the burst is cut at beat
+  // extra + 1, and with READY_AT_FALL every tready is high from the cycle in
+  // which the reset falls. A pulse ends before the next edge.
+  task automatic run_reset_offer();
+    real phases [10] = '{0.10, 0.35, 0.60, 0.85, 0.97, 0.20, 0.50, 0.75, 0.45, 0.90};
+    int extras [10] = '{0, 1, 2, 3, 1, 1, 2, 3, 2, 0};
+    bit pulses [10] = '{0, 0, 0, 0, 1, 1, 1, 1, 0, 1};
+    int readies [10] = '{READY_LOW, READY_FLOWING, READY_AT_FALL, READY_LOW, READY_AT_FALL,
+                         READY_LOW, READY_FLOWING, READY_AT_FALL, READY_AT_FALL, READY_LOW};
+    bit sorting [10] = '{0, 0, 0, 0, 0, 0, 0, 0, 1, 1};
+
+    foreach (phases[trial]) begin
+      reset_during_offer(trial, phases[trial], extras[trial], pulses[trial], readies[trial], sorting[trial]);
+
+      // Sweep, then one burst binned and sorted
+      all_ready();
+      wait_cycles(150);
+      wait_idle();
+      for (int i = 0; i < 8; i++)
+        push_record(random_record(key_in_bucket(5)), 0);
+      drain_stage(2000);
+      dma_return(5);
+      drain(10000);
+      check_counters();
+    end
+  endtask
+
+  task automatic reset_during_offer(int trial, real phase, int extra, bit pulse, int ready, bit sorting);
+    record_t records [$];
+    int waited;
+
+    ready_percent = '{0, 0, 0};
+    ready_run = '{1, 1, 1};
+    wait_cycles(3);
+
+    // Sorted record and duplicate index held together
+    if (sorting) begin
+      bit [31:0] position = 32'h0900_0000 + 32'(trial) * 32'h1000;
+      records.push_back(make_record(position, 14'd0, position + 32'd5000, 0, 0, 16'd10, next_index));
+      records.push_back(make_record(position + 1, 14'h3FFF, position + 32'd5000, 0, 0, 16'd20, next_index + 2));
+      next_index += 4;
+      for (int i = 0; i < 14; i++)
+        records.push_back(random_record(position + 32'd100 + 32'(i)));
+      push_bucket(records, 0);
+      for (waited = 0; waited < 8000 && !sorted_out_tvalid; waited++)
+        @(posedge core_clk);
+      ready_percent[1] = 100;
+      for (waited = 0; waited < 100 && !duplicate_out_tvalid; waited++)
+        @(posedge core_clk);
+      ready_percent[1] = 0;
+      wait_cycles(3);
+    end
+
+    // One full bucket on stage_out, then records and a bucket still streaming
+    // in when the reset falls, so both treadys are high before it
+    if (ready == READY_FLOWING)
+      ready_percent[0] = 100;
+    for (int i = 0; i < 8; i++)
+      push_record(random_record(key_in_bucket(5)), 0);
+    push_uniform(40, 0);
+    records.delete();
+    for (int i = 0; i < 100; i++)
+      records.push_back(random_record(rng.next()));
+    push_bucket(records, 0);
+    waited = 0;
+    do begin
+      @(posedge core_clk);
+      waited++;
+    end while (!stage_out_tvalid && waited < 200);
+    if (ready == READY_AT_FALL) begin
+      repeat (extra - 1)
+        @(posedge core_clk);
+      #(core_period * 0.1);
+      ready_percent = '{100, 100, 100};
+      @(posedge core_clk);
+    end else begin
+      repeat (extra)
+        @(posedge core_clk);
+    end
+    #(core_period * phase);
+
+    fall_trial = $sformatf("trial %0d (%0.2f of a cycle after the edge, %0d more cycles, %0s)",
+                           trial, phase, extra, pulse ? "pulse" : "held 300 ns");
+    if (!stage_out_tvalid || sorting && !(sorted_out_tvalid && duplicate_out_tvalid))
+      error($sformatf("%s: beats not offered when the reset falls (stage_out %0d, sorted_out %0d, duplicate_out %0d)",
+                      fall_trial, stage_out_tvalid, sorted_out_tvalid, duplicate_out_tvalid));
+    if (!(record_in_tvalid && record_in_tready && bucket_in_tvalid && bucket_in_tready))
+      error($sformatf("%s: inputs not flowing when the reset falls (record_in %0d/%0d, bucket_in %0d/%0d)",
+                      fall_trial, record_in_tvalid, record_in_tready, bucket_in_tvalid, bucket_in_tready));
+    if (ready != READY_LOW && !stage_out_tready)
+      error($sformatf("%s: stage_out_tready low when the reset falls", fall_trial));
+
+    // Fall between edges, checked at once and at every edge
+    source_hold = 1;
+    core_rst_n = 0;
+    fall_edges = 0;
+    fall_watch = 1;
+    reset_models();
+    dma_forget();
+    #(core_period * 0.004);
+    reset_ports_low($sformatf("%s, just after core_rst_n fell", fall_trial), 0);
+    if (pulse) begin
+      #(core_period * ((1.0 - phase) * 0.5 - 0.004));
+    end else begin
+      #(300.0);
+      @(posedge core_clk);
+      #(core_period * 0.3);
+    end
+    core_rst_n = 1;
+    @(posedge core_clk);
+    #(core_period * 0.1);
+    fall_watch = 0;
+    source_hold = 0;
+    if (fall_edges < 1)
+      error($sformatf("%s: no edge was checked", fall_trial));
+  endtask
+
   task automatic run_ring_reset();
     int job_buckets [$] = '{6, 7, 44};
     packet_t request;
@@ -1599,7 +1763,6 @@ module shofar_smd_tb;
     bit [31:0] result;
     bit done = 0;
     int returned = 0;
-    int pair [$] = '{4, 5};
 
     // Refused while records are staged
     push_uniform(20, 0);
@@ -1657,6 +1820,11 @@ module shofar_smd_tb;
     core_reset(5);
     bist_window = 0;
     bist_accept_times.delete();
+    traffic_after_bist();
+  endtask
+
+  task automatic traffic_after_bist();
+    int pair [$] = '{4, 5};
     wait_cycles(150);
     read_expect(ADDRESS_BIST_RESULT, 0, "BIST_RESULT after core reset");
     push_groups(200, pair, 6, 1);
@@ -1665,6 +1833,63 @@ module shofar_smd_tb;
     dma_return(5);
     drain(20000);
     check_counters();
+  endtask
+
+  // March C- makes ten accesses a word, so the 256-word sort buffers keep a
+  // run going for at least 2,560 cycles after its start.
+  localparam int MARCH_CYCLES = 2560;
+
+  // Two runs without a core reset between them, each by the host procedure
+  // (wait for idle, start, poll STATUS until done, read BIST_RESULT).
+  task automatic run_bist_twice();
+    bit [31:0] result;
+
+    bist_by_host(1, 0, result);
+    if (result != 32'h0001_0000)
+      error($sformatf("BIST_RESULT %h after the first run", result));
+    bist_by_host(2, result, result);
+    if (result != 32'h0001_0000)
+      error($sformatf("BIST_RESULT %h after the second run", result));
+
+    core_reset(5);
+    traffic_after_bist();
+  endtask
+
+  task automatic bist_by_host(int run, bit [31:0] previous, output bit [31:0] result);
+    bit [31:0] status;
+    longint started;
+    longint cycles;
+    int polls = 0;
+    bit done = 0;
+
+    wait_idle();
+    started = core_cycle;
+    ring_expect(1, ADDRESS_CONTROL, 32'd4, RING_OK);
+
+    // Every poll before the end shows the run going and no result
+    while (!done && polls < 200) begin
+      ring_read(ADDRESS_STATUS, status);
+      polls++;
+      cycles = core_cycle - started;
+      done = status[STATUS_BIST_DONE];
+      if (done && cycles < MARCH_CYCLES)
+        error($sformatf("run %0d: STATUS %h at poll %0d, %0d cycles after the start, shows done before the run can have ended",
+                        run, status, polls, cycles));
+      if (!done && (!status[STATUS_BIST_RUNNING] || status[STATUS_BIST_FAILED] || status[STATUS_IDLE]))
+        error($sformatf("run %0d: STATUS %h at poll %0d, %0d cycles after the start", run, status, polls, cycles));
+      if (!done && polls == 1)
+        read_expect(ADDRESS_BIST_RESULT, previous, $sformatf("BIST_RESULT early in run %0d", run));
+      if (!done)
+        wait_ring(10);
+    end
+    if (!done)
+      error($sformatf("run %0d: BIST never finished", run));
+    if (status[STATUS_BIST_RUNNING] || status[STATUS_BIST_FAILED])
+      error($sformatf("run %0d: STATUS %h when done, %0d cycles after the start", run, status, cycles));
+    if (cycles > MARCH_CYCLES + 1000)
+      error($sformatf("run %0d: done seen %0d cycles after the start", run, cycles));
+    ring_read(ADDRESS_BIST_RESULT, result);
+    $display("BIST run %0d: done at poll %0d, %0d cycles after the start, BIST_RESULT %h", run, polls, cycles, result);
   endtask
 
   task automatic run_shift_load();
@@ -1754,6 +1979,25 @@ module shofar_smd_tb;
     check_counters();
   endtask
 
+  task automatic run_named(string name);
+    case (name)
+      "workload": run_workload();
+      "backpressure": run_backpressure();
+      "bucket_sizes": run_bucket_sizes();
+      "flush": run_flush();
+      "duplicates": run_duplicates();
+      "core_reset": run_core_reset();
+      "reset_offer": run_reset_offer();
+      "ring_reset": run_ring_reset();
+      "ring_handshake": run_ring_handshake();
+      "registers": run_registers();
+      "bist": run_bist();
+      "bist_twice": run_bist_twice();
+      "random": run_random();
+      default: error($sformatf("unknown test %s", name));
+    endcase
+  endtask
+
   // Watchdog
   initial begin
     #(400_000.0);
@@ -1764,9 +2008,13 @@ module shofar_smd_tb;
 
   initial begin
     real period;
+    string runs [$];
     binner = new();
     buckets = new();
     void'($value$plusargs("test=%s", test_name));
+    runs.push_back(test_name);
+    if ($value$plusargs("then=%s", then_name))
+      runs.push_back(then_name);
     void'($value$plusargs("seed=%d", seed));
     if ($value$plusargs("period_ns=%f", period))
       core_period = period;
@@ -1776,26 +2024,16 @@ module shofar_smd_tb;
     ring_phase = 0.13 + real'(rng.below(1000)) * 0.00977;
     if (test_name == "random")
       ring_period = 10.03;
-    $display("run %s, seed %0d, core_clk %0.3f ns, ring_clk %0.3f ns at %0.3f ns", test_name, seed, core_period, ring_period, ring_phase);
+    $display("run %s%s, seed %0d, core_clk %0.3f ns, ring_clk %0.3f ns at %0.3f ns",
+             test_name, then_name == "" ? "" : {" then ", then_name}, seed, core_period, ring_period, ring_phase);
 
     if (test_name == "shift_load") begin
       run_shift_load();
     end else begin
       startup();
-      case (test_name)
-        "workload": run_workload();
-        "backpressure": run_backpressure();
-        "bucket_sizes": run_bucket_sizes();
-        "flush": run_flush();
-        "duplicates": run_duplicates();
-        "core_reset": run_core_reset();
-        "ring_reset": run_ring_reset();
-        "ring_handshake": run_ring_handshake();
-        "registers": run_registers();
-        "bist": run_bist();
-        "random": run_random();
-        default: error($sformatf("unknown test %s", test_name));
-      endcase
+      // A task is inlined at every call, so the runs share one call site.
+      foreach (runs[i])
+        run_named(runs[i]);
       drain(20000);
       if (responses.size() != 0)
         error("ring responses left over");
