@@ -92,7 +92,9 @@ engine sits across the die, so it takes the largest share of a core period
 The DMA's stream side must share ``core_rst_n`` with the block. After a core
 reset both 256-bit streams then restart at a packet boundary. A
 ``stage_out`` burst that the reset cut short is not finished, and the DMA
-discards it.
+discards it. The consumers of ``sorted_out`` and ``duplicate_out`` must be
+reset with the core as well. A bucket cut by a core reset is not finished on
+either stream.
 
 Clocks
 ------
@@ -144,7 +146,8 @@ own, and a source may offer data from the first cycle after the rise. The two
 resets are independent and may be released in either order. The ring keeps
 forwarding other nodes' packets through both, and while the core is in reset
 requests to this node are answered with CORE_RESET. The DMA's stream side
-must be reset with ``core_rst_n``, as noted under Ports and budgets. The port
+and the consumers of ``sorted_out`` and ``duplicate_out`` must be reset with
+``core_rst_n``, as noted under Ports and budgets. The port
 behaviour is given in *Shofar-SMD interface*, section Resets.
 
 Memory BIST
@@ -187,10 +190,12 @@ top's bump array. We assume the following:
 The block sits under 18 whole pads, nine per rail.
 
 The IR-drop limit is 3% per rail at 1.25 times each peak load, or 2.4% at the
-peak itself. The block takes the whole of that budget for its own drop below
-the bumps, measured from the M9 points under the pads. Drops add, so the top
-must budget the drop in its bumps, package and any grid above them
-separately, on top of the block's 2.4%.
+peak itself, and it covers the block and the top together, because their
+drops add. The block's own drop below the bumps, measured from the M9 points
+under the pads, is 2.02% of VDD at the functional peak, or 2.53% at 1.25
+times the peak (the release 1.1 sign-off, an estimate, since the SRAMs'
+power comes from their fakeram views). That leaves the top about 0.47% at 1.25 times the peak for
+its bumps, package and anything it adds between them and the block.
 
 Signals route on M1 to M7 only. With M8 and M9 reserved for power, the top
 can't route signals over the block and must take them round it.

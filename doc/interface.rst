@@ -107,8 +107,10 @@ split points that are less than or equal to its key::
 With ascending split points, bucket ``b`` holds keys from ``split[b-1]`` to
 ``split[b] - 1``. The split points reset to ``split[i] = (i + 1) * 2^26``, which
 spreads uniform keys evenly over the 64 buckets. Split points should only be
-written while the block is idle. A record that arrives while a split point
-changes is binned with either the old or the new value.
+written while the block is idle. A record accepted before the write's
+response may be binned with either the old or the new value, even if it was
+accepted before the write was sent. Every record accepted after the response
+uses the new value.
 
 Each bucket collects up to eight records. The record that fills a bucket sends
 it out as a burst of four beats on ``stage_out``:
@@ -225,6 +227,10 @@ them. After the last record of each bucket, and for an empty bucket too, one
 beat with ``tkeep = 4'h0``, ``tdata = 0`` and ``tlast = 1`` marks the end of the
 bucket. A dropped oversize bucket has no such beat.
 
+``sorted_out`` and ``duplicate_out`` come from one pipeline. Holding either
+one stops the other within a few beats, so their consumers must take beats
+from both as they come.
+
 The table is not cleared between buckets, so groups can span buckets. It is
 cleared after every core reset and by bit 1 of ``CONTROL``. A clear waits for
 the records already in the marker, then takes 128 cycles, during which
@@ -296,14 +302,17 @@ address  name              type  contents
                                  bit 6; reads 0
 0x03     ``STATUS``        RO    [0] idle, [1] flush running, [2] table
                                  clear running, [3] BIST running, [4] BIST
-                                 done, [5] BIST failed, [6] oversize bucket
+                                 done, low while BIST runs, [5] BIST failed,
+                                 low while BIST runs, [6] oversize bucket
                                  seen
 0x04     ``BIST_RESULT``   RO    [11:0] fail per macro: [3:0] staging,
                                  [7:4] sort buffers, [11:8] table;
                                  [16] done
 0x05     ``REPLACEMENTS``  RO    table replacements of a valid way
 0x06     ``OVERSIZE``      RO    buckets dropped for size
-0x07     ``DUPLICATES``    RO    indices emitted on ``duplicate_out``
+0x07     ``DUPLICATES``    RO    indices for ``duplicate_out``, counted as
+                                 each enters its two-entry output buffer, so
+                                 up to two ahead of the beats taken
 0x08     ``BUCKETS``       RO    buckets sorted, empty ones included
 0x09     ``RECORDS``       RO    records accepted on ``record_in``
 0x40+i   ``SPLIT[i]``      RW    split point i, i = 0 to 62
@@ -314,8 +323,9 @@ taken whole or refused whole. With several bits set it does each of them,
 except that a BIST start together with a flush or a clear is REFUSED. A
 refused write does nothing, bit 3 included. The block is idle
 (``STATUS[0]``) when no record is staged or in flight, no bucket is held in a
-sort buffer, the duplicate marker is empty and neither ``record_in_tvalid``
-nor ``bucket_in_tvalid`` is high.
+sort buffer, the duplicate marker is empty, neither ``record_in_tvalid``
+nor ``bucket_in_tvalid`` is high, and no flush, table clear (the sweep after a
+core reset included) or BIST runs.
 
 A BIST start is REFUSED unless the block is idle, and the block is not idle
 while BIST runs. From a BIST start until the next core reset,
@@ -334,8 +344,9 @@ inside the block on its own clock.
 A core reset alone clears all core state: staged records, buckets held for
 sorting, the duplicate table (a 128-cycle sweep follows the release),
 split points, counters and the BIST result. While the core is in reset,
-``record_in_tready``, ``bucket_in_tready``, ``stage_out_tvalid``,
-``sorted_out_tvalid`` and ``duplicate_out_tvalid`` are low. The
+from the fall of ``core_rst_n`` on, ``record_in_tready``,
+``bucket_in_tready``, ``stage_out_tvalid``, ``sorted_out_tvalid`` and
+``duplicate_out_tvalid`` are low. The
 pass-through keeps running. The ring node keeps forwarding and answers every
 request with CORE_RESET. A request that was being served when the core reset
 began gets CORE_RESET and is not replayed after the reset. A core reset of any
@@ -343,7 +354,9 @@ length, however short, is seen by the ring side.
 
 The ``bucket_in`` source must be reset with the core, so that the first beat
 after a core reset starts a bucket. A ``stage_out`` burst cut by a core
-reset is not finished.
+reset is not finished. The consumers of ``sorted_out`` and ``duplicate_out``
+must be reset with the core as well. A bucket cut by a core reset is not
+finished on either stream.
 
 A ring reset alone clears the ring node's waiting responses and its pending
 request. The forwarding stages have no reset and keep forwarding through it.
