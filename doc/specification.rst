@@ -4,8 +4,9 @@ Shofar-SMD specification
 Shofar-SMD is the coordinate sorter and duplicate marker of one memory
 channel in our sequencing secondary-analysis accelerator. It is a single
 hardened ASAP7 block, ``shofar_smd``, clocked at 1.0 GHz, with 12 SRAM macros
-and about 84,000 placed cells. The die carries two copies of the block, one
-per memory channel, and this document covers one of them.
+and 93,656 placed cells in release 1.1, against a planned 49,000 (see
+Sizing). The die carries two copies of the block, one per memory channel,
+and this document covers one of them.
 
 Aligned-record descriptors come in from the west and are sorted into 64
 coordinate buckets, which go north to a DMA engine and out to memory. The DMA
@@ -168,8 +169,14 @@ block uses it, with five passes and 522 cycles a pass. The binner is also
 larger than first assumed. It holds about 10,200 flops (split points, wrapper
 registers, three burst buffers and the pending writes that keep ingest at
 99%), about twice the estimate. The cell count therefore sits above 49,000
-at every ``K``, and the outline is sized from the measured area. The
-synthesized count stays below the specification's limit of 97,500 cells.
+at every ``K``, and the outline is sized from the measured area.
+
+The planned size is about 49,000 placed cells, and the sign-off size check
+allows the synthesized netlist 1.5 times that, 73,500 cells, buffers and ties
+aside. The synthesized netlist of the RTL at commit 7f0b888 holds 75,917
+such cells (82,725 in all, 19,323 of them flops), 3.3% over that bar, and
+release 1.1 places 93,656 cells, so both figures are missed. The excess is
+mostly the binner's flops and the leaf FIFOs above.
 
 Clocks
 ------
@@ -550,7 +557,9 @@ pads. The measured die lies under six columns and three rows of whole pads,
 The IR limit is 3% per rail at 1.25 times each peak load. Static drop is
 linear in current, so the limit is 2.4% at the peak load itself (16.8 mV at
 the typical corner's 0.7 V). We design for 2.0% (14 mV) and keep 0.4% for what
-the power estimates miss. The block owns the whole budget below the bumps.
+the power estimates miss. The 3% covers the block and the top level
+together, since their drops add, and *Shofar-SMD integration notes* (Power)
+gives the share that the block leaves to the top.
 
 The two peak loads are these:
 

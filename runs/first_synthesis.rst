@@ -21,6 +21,11 @@ at about 38,700 cells and 10,200 flops, is twice what the estimate left it.
 ``K = 4`` is the value nearest the estimate, so the block uses it. Throughput
 stays inside the goal of 538 cycles a pass at both values (527 and 522).
 
-The synthesized count at ``K = 4`` is below the specification's limit of
-97,500 cells. The estimate of 49,000 placed cells is not reached at any
-``K``, so the outline was sized from the measured area.
+The specification's planned size is about 49,000 placed cells, and the
+size check allows the synthesized netlist 1.5 times that, 73,500 cells,
+buffers and ties aside. Neither count above meets it, nor the planned placed
+size, so the outline was sized from the measured area. The size check was
+run against a planned size of 65,000 cells (97,500 allowed) until the run of
+`Reset and BIST mend`_, which measures the count against 73,500.
+
+.. _Reset and BIST mend: reset_bist_mend.rst

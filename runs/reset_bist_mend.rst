@@ -1,0 +1,106 @@
+Reset and BIST mend
+===================
+
+Two port rules of *Shofar-SMD interface* were broken by release 1.1, and
+the RTL at commit 7f0b888 mends both. This record covers the mend, the bench
+runs that catch each bug, the size check against the planned 49,000 cells,
+and the layout run of the mended RTL.
+
+The bugs
+--------
+
+``stage_out_tvalid`` came straight from a register in ``stage_output``
+that the synchronized core reset clears only at the next ``core_clk`` edge.
+After ``core_rst_n`` fell between two edges, the port stayed high until
+that edge with beat 0 of a burst that the reset had already cut, so a DMA
+with ``tready`` high took it. The port is now the valid register ANDed with
+the inverted reset, which ``reset_sync`` asserts asynchronously. This is what
+``record_output`` already did for ``sorted_out_tvalid`` and
+``duplicate_out_tvalid``. ``record_in_tready`` and ``bucket_in_tready`` were
+already ANDed with the reset, and no other output of the core is a stream
+control.
+
+``STATUS[4]`` was ``memory_bist``'s ``done``, which is set at the end of a
+run and cleared only by a core reset. A second BIST started without a core
+reset therefore read done from its first poll, and a host following the
+documented procedure read the first run's verdict. ``STATUS[4]`` and
+``STATUS[5]`` (failed, which is done with a fail bit) are now masked with
+``bist_running``. ``BIST_RESULT`` keeps the previous result until the new
+one is in, as the interface asks. The other status bits are live
+(``[1]`` to ``[3]``) or a sticky event that the host clears (``[6]``).
+
+Bench runs
+----------
+
+The bench holds at most twelve runs, so the two new runs follow existing
+ones in the same simulation (``+test=core_reset +then=reset_offer`` and
+``+test=bist +then=bist_twice``).
+
+=================  ===================================  ====================================
+run                on the RTL before the mend           on 7f0b888
+=================  ===================================  ====================================
+``reset_offer``    BENCH FAIL (31 errors), every one    BENCH PASS
+                   of ten trials: ``stage_out_tvalid``
+                   high at the fall and at the first
+                   edge, a beat taken in reset
+``bist_twice``     BENCH FAIL (2 errors): STATUS        BENCH PASS, done at poll 10,
+                   ``00000018`` at the first poll, 350  2,950 cycles after each start
+                   cycles after the second start
+=================  ===================================  ====================================
+
+``reset_offer`` was also run on a scratch copy of the RTL with the reset
+term removed from ``sorted_out_tvalid``, ``duplicate_out_tvalid``,
+``record_in_tready`` and ``bucket_in_tready`` in turn, and it failed on each.
+With the mend, ``signoff run --only lock,design,bench`` passes, 17 of 17
+items. ``bist_twice`` can't tell the two runs apart by their result, since
+the bench has no way to plant a fault in one run only, so it checks the
+STATUS bits at every poll and the time until done (at least 2,560 cycles).
+The older reset monitor of the bench checks the stream controls only from
+the third edge of a reset, which is why the first bug passed it.
+
+Size
+----
+
+The planned size is about 49,000 placed cells, and the size check allows
+the synthesized netlist 1.5 times that, 73,500 cells, buffers and ties
+aside. Until this run the check was held against a planned 65,000 cells
+(97,500 allowed), which release 1.1 met with 82,000 cells in all.
+
+``signoff run signoff/shofar_smd.toml --only size`` on the synthesis of
+7f0b888::
+
+  FAIL  size         1 of 2 items passed, 21 s
+          fail cells: 75917 cells (at most 73500), buffers and ties aside; 49000 planned
+  figures: synth_cells=82725 logic_cells=75917 registers=19323
+
+Three ways to meet it were tried on scratch synthesis runs.
+
+=============================================  ============  ====================================
+synthesis                                      cells         result
+=============================================  ============  ====================================
+as built                                       75,917        size fails
+flops mapped with the inversion at D (a        73,523        size fails by 23
+techmap onto DFFHQNx1 ahead of dfflibmap)
+the same, and the pass-through's middle        72,377        size passes, but the ``rtl`` check
+stage held inverted in the RTL                               fails: 15,072 of 17,886 registers'
+                                                             next states differ, since each
+                                                             register holds the inverse of its
+                                                             RTL value
+the usual mapping, the pass-through's          74,917        size fails
+output stage held inverted in the RTL
+ABC at a 1,200 or 1,400 ps target, or          74,917        the same cells as 1,000 ps
+area-only mapping (output stage inverted)
+=============================================  ============  ====================================
+
+The kit's flops have a QN output only, and about 2,400 of the cells are the
+inverters behind them, which ABC can't fold into the logic. The rest of the
+excess is the binner's flops and the leaf FIFOs (``First synthesis``). None
+of the three was kept, and the block is built from the usual mapping. The
+size check stays in ``signoff/pending`` with this figure, and the planned
+49,000 placed cells are missed as well.
+
+Layout run
+----------
+
+``make -j3 signoff`` was started at 07:32 UTC on 2026-12-26 on the RTL of
+7f0b888 with the flow of release 1.1, into an empty build folder.
