@@ -23,6 +23,16 @@ to the release's (`runs/clean_build_abbf0b0.rst`). The lock check is not
 applicable in a clone with no locked limits beside it; `signoff lock` in
 the working checkout passes.
 
+**The RTL has changed since release 1.1.** Commit 7f0b888 mends two port
+bugs that release 1.1 has: `stage_out_tvalid` stayed high up to a cycle
+after `core_rst_n` fell, and `STATUS[4]` and `[5]` went on reporting the
+previous BIST while a second one ran. Two new bench runs fail on the old RTL
+and pass on the new (`runs/reset_bist_mend.rst`). The mended RTL is being
+laid out again by the flow of release 1.1; until that run is signed off,
+the layout figures below are release 1.1's, and its layout still has both
+bugs. The size check, now held against the planned 49,000 cells, fails and
+is listed in `signoff/pending`.
+
 Thin margins: setup +2.5 ps at SS, hold +6.5 ps at FF, signal slew 319.2 ps
 against 320 at SS. Still listed in `signoff/pending`, with no sign-off check
 under them: the functional IR drop, 2.02%, is under the 2.4% limit and over
@@ -35,6 +45,8 @@ not finished a route on this OpenROAD.
 | ingest | at least 98% | 99.2% | same | met |
 | pass-through latency | exactly 2 cycles | 2 | same | met |
 | bench and coverage | every run passes, 90% of lines and branches | 17 of 17 bench items, coverage 3 of 3 | same | met |
+| bench at the mended RTL | every run passes, the reset and second-BIST runs included | 17 of 17 bench items; coverage 3 of 3; mutants pass (one survivor, as above) | `signoff run --only lock,design,bench` and `--only mutants,coverage` at 7f0b888 | met (RTL only) |
+| size | about 49,000 placed cells; synthesized at most 73,500, buffers and ties aside | 75,917 synthesized (82,725 in all, 19,323 flops) at 7f0b888; release 1.1 places 93,656 cells, 14,480 um2 of cells in a 49,726 um2 core | `signoff run --only size` at 7f0b888; release 1.1 | missed (pending) |
 | mutants | 26 of 30, 14 of 20 in control | pass (one survivor, a staging macro's BIST address bit inverted: March C- gives the same result under any fixed reordering of words) | same | met |
 | equivalence, gate simulation | final netlist equal to the synthesised one; every run on the netlists | equiv 6 of 6, gatesim 24 of 24 | same | met |
 | final netlist against the RTL | rtl check | 6 of 6 | same | met |
