@@ -178,6 +178,17 @@ proc split_for_slew {kept} {
     set net_held [$dbnet isDoNotTouch]
     $inst setDoNotTouch 0
     $dbnet setDoNotTouch 0
+    # A load cell marked don't-touch (a scan-enable tree buffer) refuses a
+    # buffer ahead of it too (ODB-1211), so its mark is lifted for the edit
+    # as well; the cell itself is not changed.
+    set held_loads {}
+    foreach load $far {
+      set load_inst [[lindex $load 0] getInst]
+      if {[$load_inst isDoNotTouch]} {
+        lappend held_loads $load_inst
+        $load_inst setDoNotTouch 0
+      }
+    }
     insert_buffer -buffer_cell [lindex [get_lib_cells */BUFx4f_ASAP7_75t_$flavour] 0] \
       -load_pins $pins -location [list [expr {$sx / [llength $far] / double($dbu)}] [expr {$sy / [llength $far] / double($dbu)}]] \
       -buffer_name slew_split_ -net_name slew_split_net_
@@ -189,6 +200,9 @@ proc split_for_slew {kept} {
     }
     $inst setDoNotTouch $held
     $dbnet setDoNotTouch $net_held
+    foreach load_inst $held_loads {
+      $load_inst setDoNotTouch 1
+    }
     if {$held} {
       # global_connect skips a don't-touch cell, so the supplies come first
       global_connect
