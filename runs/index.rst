@@ -71,6 +71,9 @@ sign-off, 18ff268 [14]          final       +2.5        0             +6.5      
 clock-leaf ECO, c56019a [15]    ECO         +2.7 [5]    0 [5]         +6.5 [5]   --        0      --                `Clock-leaf ECO`_
 sign-off, c56019a [16]          final       +2.5        0             +6.5       --        0      14,480            `Release 1.1`_
 clean rebuild, abbf0b0 [17]     final       +2.5        0             +6.5       0         0      14,480            `Clean rebuild`_
+placement, 7f0b888              placement   -9.1        -24.7         +17.2      --        --     --                `Reset and BIST mend`_
+mode passes, 7f0b888            CTS         -19.9       -19.9         +7.0       --        --     --                `Reset and BIST mend`_
+global route, 2ef2d05           GRT         -5.5        -5.5          +0.7       0         --     --                `Reset and BIST mend`_
 ==============================  ==========  ==========  ============  =========  ========  =====  ================  ======================
 
 .. _First synthesis: first_synthesis.rst
@@ -93,6 +96,7 @@ clean rebuild, abbf0b0 [17]     final       +2.5        0             +6.5      
 .. _Clock-leaf ECO: clock_leaf_eco.rst
 .. _Release 1.1: release_1_1.rst
 .. _Clean rebuild: clean_build_abbf0b0.rst
+.. _Reset and BIST mend: reset_bist_mend.rst
 
 [1] before the tree stage's repair; the ECO of 2fef320 failed on its own SPEF (STA-1670).
 [2] placement parasitics on the routed database.

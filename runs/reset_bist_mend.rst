@@ -103,4 +103,29 @@ Layout run
 ----------
 
 ``make -j3 signoff`` was started at 07:32 UTC on 2026-12-26 on the RTL of
-7f0b888 with the flow of release 1.1, into an empty build folder.
+7f0b888 with the flow of release 1.1, into an empty build folder. The
+global-route stage stopped at 08:52 with RSZ-3006: the slew split of
+``flow/slew_sizing.tcl`` put a buffer ahead of the far loads of
+``scan_enable_buffered1985``, one of them a scan-enable tree buffer marked
+don't-touch (ODB-1211). The split now lifts a held load's mark for the edit
+as it already did for the driver and the net (2ef2d05), and the stage was
+run again from the tree's database at 08:56.
+
+==============================  ========  ===========================================
+stage                           ended     figures (SS unless noted, ps)
+==============================  ========  ===========================================
+synthesis                       07:33     82,725 cells, 19,323 flops
+placement and chain stitch      07:54     setup -9.1 (TNS -24.7), hold +17.2
+clock tree and func repair      08:11
+mode passes                     08:28     func setup -19.9 (one endpoint), hold
+                                          +16.9; FF hold +7.0
+global route and repair         09:19     setup -5.5 (one endpoint), hold +13.5;
+                                          FF setup +155.3, hold +0.7; 0 pins over
+                                          the slew limit
+==============================  ========  ===========================================
+
+Before its repair the global route read setup -66.0 ps and hold -11.1 ps,
+and repair_design left 137 pins over the slew limit (547.7 ps the worst),
+which the flow's own split and sizing brought to none. The release's pass
+read +15.8 ps at the same point. The detailed route started at 09:20, and
+its first pass left 33,046 markers (the release's: 33,686).
