@@ -194,8 +194,9 @@ peak itself, and it covers the block and the top together, because their
 drops add. The block's own drop below the bumps, measured from the M9 points
 under the pads, is 2.02% of VDD at the functional peak, or 2.53% at 1.25
 times the peak (the release 1.1 sign-off, an estimate, since the SRAMs'
-power comes from their fakeram views). That leaves the top about 0.47% at 1.25 times the peak for
-its bumps, package and anything it adds between them and the block.
+power comes from their fakeram views). That leaves the top about 0.47% at
+1.25 times the peak for its bumps, package and anything it adds between them
+and the block.
 
 Signals route on M1 to M7 only. With M8 and M9 reserved for power, the top
 can't route signals over the block and must take them round it.
