@@ -127,5 +127,22 @@ global route and repair         09:19     setup -5.5 (one endpoint), hold +13.5;
 Before its repair the global route read setup -66.0 ps and hold -11.1 ps,
 and repair_design left 137 pins over the slew limit (547.7 ps the worst),
 which the flow's own split and sizing brought to none. The release's pass
-read +15.8 ps at the same point. The detailed route started at 09:20, and
-its first pass left 33,046 markers (the release's: 33,686).
+read +15.8 ps at the same point. The detailed route started at 09:20, at
+fourteen threads with about 42 GB in use.
+
+=====  =========  ==============
+pass   markers    release 1.1
+=====  =========  ==============
+0      33,046     33,686
+1      4,534      4,764
+2      3,436      3,542
+3      285        505
+4      181        215
+5      59         114
+6      51         91
+=====  =========  ==============
+
+The seventh pass was running at 12:45, 3 h 25 min into the route, so the
+route, the ECOs, the views and the sign-off of this run had not ended when
+this record was written. The mended RTL is therefore not yet signed off on
+a layout, and release 1.1 remains the signed-off layout.
