@@ -140,9 +140,19 @@ pass   markers    release 1.1
 4      181        215
 5      59         114
 6      51         91
+7      50         29
 =====  =========  ==============
 
-The seventh pass was running at 12:45, 3 h 25 min into the route, so the
-route, the ECOs, the views and the sign-off of this run had not ended when
-this record was written. The mended RTL is therefore not yet signed off on
+From the sixth pass on the router works guide tiles, about 30 min a pass,
+and the count falls slowly. After the seventh pass the 50 markers (30 metal
+spacing, 9 end-of-line keep-out, 7 shorts, 2 cut spacing, 2 end-of-line
+spacing) lie in two patches of a few microns at about (67, 30) um and
+(101, 29) um and one point at (137.7, 25.3) um, all in the split-point
+clock gating of ``u_binner.u_bucket_map``: the nets named most often are
+``g_split[10].u_gate.enable`` and the tree nets
+``clknet_0_u_binner.u_bucket_map.g_split[39].split_clock`` and
+``g_split[14]``, ``[15]`` and ``[29]``, with VSS in six markers. The eighth
+pass was running at 13:15, 3 h 55 min into the route, so the route, the
+ECOs, the views and the sign-off of this run had not ended when this record
+was written. The mended RTL is therefore not yet signed off on
 a layout, and release 1.1 remains the signed-off layout.
