@@ -58,6 +58,12 @@ STATUS bits at every poll and the time until done (at least 2,560 cycles).
 The older reset monitor of the bench checks the stream controls only from
 the third edge of a reset, which is why the first bug passed it.
 
+Two own checks were run on the synthesized netlist of 7f0b888, ahead of the
+final one: ``scripts/reset_x_check.py`` (RESET X PASS on the RTL and the
+netlist, 12 control outputs known in 7,200 reads) and
+``scripts/bist_sim.py`` (BIST PASS, and a stuck bit in
+``u_sort_engine.g_buffer[1]`` sets ``BIST_RESULT`` 020).
+
 Size
 ----
 
