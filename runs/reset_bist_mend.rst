@@ -158,7 +158,10 @@ clock gating of ``u_binner.u_bucket_map``: the nets named most often are
 ``g_split[10].u_gate.enable`` and the tree nets
 ``clknet_0_u_binner.u_bucket_map.g_split[39].split_clock`` and
 ``g_split[14]``, ``[15]`` and ``[29]``, with VSS in six markers. The eighth
-pass was running at 13:15, 3 h 55 min into the route, so the route, the
-ECOs, the views and the sign-off of this run had not ended when this record
-was written. The mended RTL is therefore not yet signed off on
+pass left the same 50. The ninth, a stubborn-tiles pass, had 17 left at
+80% of its tiles at 14:26, 5 h 6 min into the route. The route, the ECOs,
+the views and the sign-off of this run had not ended when this record was
+written, and the run was stopped with the session, so no routed database of
+the mended RTL exists yet. The route ahead of this one that a next run
+starts from is the global route of 2ef2d05 (``5_1_grt.odb``). The mended RTL is therefore not yet signed off on
 a layout, and release 1.1 remains the signed-off layout.
