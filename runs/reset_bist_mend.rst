@@ -162,6 +162,6 @@ pass left the same 50. The ninth, a stubborn-tiles pass, had 17 left at
 80% of its tiles at 14:26, 5 h 6 min into the route. The route, the ECOs,
 the views and the sign-off of this run had not ended when this record was
 written, and the run was stopped with the session, so no routed database of
-the mended RTL exists yet. The route ahead of this one that a next run
-starts from is the global route of 2ef2d05 (``5_1_grt.odb``). The mended RTL is therefore not yet signed off on
+the mended RTL exists yet. A next run can start from the global route of
+2ef2d05 (``5_1_grt.odb``) where the build folder is kept. The mended RTL is therefore not yet signed off on
 a layout, and release 1.1 remains the signed-off layout.

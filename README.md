@@ -27,9 +27,10 @@ the working checkout passes.
 bugs that release 1.1 has: `stage_out_tvalid` stayed high up to a cycle
 after `core_rst_n` fell, and `STATUS[4]` and `[5]` went on reporting the
 previous BIST while a second one ran. Two new bench runs fail on the old RTL
-and pass on the new (`runs/reset_bist_mend.rst`). The mended RTL is being
-laid out again by the flow of release 1.1; until that run is signed off,
-the layout figures below are release 1.1's, and its layout still has both
+and pass on the new (`runs/reset_bist_mend.rst`). The layout run of the
+mended RTL reached the detailed route (17 markers left in its ninth pass)
+and has not ended, so the mended RTL is not signed off on a layout. The
+layout figures below are release 1.1's, and its layout still has both
 bugs. The size check, now held against the planned 49,000 cells, fails and
 is listed in `signoff/pending`.
 
