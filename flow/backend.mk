@@ -32,7 +32,7 @@ views: $(VIEW_DIR)/shofar_smd.lef \
   $(foreach mode,$(MODES),$(VIEW_DIR)/shofar_smd_$(mode).sdc)
 
 # Clock tree
-CTS_STAMP := $(call stamp,cts,flow/setup.tcl flow/clock.tcl flow/clock_tree.tcl flow/clock_balance.tcl flow/scan_enable_tree.tcl flow/mode_repair.tcl $(CONSTRAINTS),\
+CTS_STAMP := $(call stamp,cts,flow/setup.tcl flow/clock.tcl flow/clock_tree.tcl flow/clock_balance.tcl flow/scan_enable_tree.tcl flow/mode_repair.tcl flow/clock_padding.tcl $(CONSTRAINTS),\
   $(CTS_INPUT) $(FLOW_SDC) $(FLOW_DONT_USE) $(FAST_LIBS))
 
 # The tree and the func repair, then a repair pass for each test mode at
@@ -52,7 +52,7 @@ $(FLOW_DIR)/4_cts.odb: $(FLOW_DIR)/4_1_cts.odb
 	done
 
 # Routing
-ROUTE_STAMP := $(call stamp,route,flow/setup.tcl flow/route.tcl flow/slew_sizing.tcl flow/mode_repair.tcl $(CONSTRAINTS),\
+ROUTE_STAMP := $(call stamp,route,flow/setup.tcl flow/route.tcl flow/slew_sizing.tcl flow/mode_repair.tcl flow/clock_padding.tcl $(CONSTRAINTS),\
   $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(GRT_ADJUST) $(FLOW_SDC) $(FLOW_DONT_USE))
 
 $(FLOW_DIR)/5_1_1_grt.odb: $(FLOW_DIR)/4_cts.odb $(ROUTE_STAMP)

@@ -262,5 +262,7 @@ utl::report [format "ring tree %+.1f ps off at slow and %+.1f ps at fast after t
   [expr {-[dict get $shortfall slow]}] [expr {-[dict get $shortfall fast]}]]
 
 # Legalization of the tree
+source flow/clock_padding.tcl
+pad_split_clock_cells
 estimate_parasitics -placement
 detailed_placement

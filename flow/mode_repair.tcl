@@ -75,6 +75,8 @@ if {[info exists ::env(READ_ONLY)]} {
 set cells [llength [[ord::get_db_block] getInsts]]
 repair_timing -setup -hold -setup_margin 10 -hold_margin 10 -repair_tns 100
 set added [expr {[llength [[ord::get_db_block] getInsts]] - $cells}]
+source flow/clock_padding.tcl
+pad_split_clock_cells
 detailed_placement
 check_placement -verbose
 if {$routed} {

@@ -32,6 +32,8 @@ proc write_figures {path} {
 if {$::env(ROUTE_STEP) eq "global"} {
   read_stage 4_cts
   routing_setup
+  source flow/clock_padding.tcl
+  pad_split_clock_cells
 
   # Far clock leaves stay as the tree built them. Moved to their registers
   # (39cc281) they spread core_clk to 86.7 ps on the placement estimate;
