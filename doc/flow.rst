@@ -106,6 +106,15 @@ flop's clock pin is 0.49 fF), so on a leaf of its own it was clocked about
 that cost several hold buffers per pin. Two levels up it lands within a few
 picoseconds of those flops.
 
+The bucket map gates each split point's registers with a clock gate of its
+own, and the tree gives each such gate a ``BUFx12`` root and two fanout
+buffers beside it: 139 gates and 417 buffers in about 80 x 67 um. Every cell
+that drives a split-point clock net carries two sites of placement padding
+on each side in each legalization after the tree (``flow/clock_padding.tcl``),
+which leaves tracks for pin access between neighbours. Without it, the
+detailed route of the mended RTL left all its markers after the fifth pass
+in two patches of these cells at 79% cell area (runs, reset and BIST mend).
+
 After the tree, a port register clocked more than 45 ps after the mean
 ``core_clk`` arrival at SS has its clock pin moved up past its leaf buffer,
 and one more than 45 ps early gets a ``BUFx2`` in front of its clock pin, so

@@ -74,6 +74,9 @@ clean rebuild, abbf0b0 [17]     final       +2.5        0             +6.5      
 placement, 7f0b888              placement   -9.1        -24.7         +17.2      --        --     --                `Reset and BIST mend`_
 mode passes, 7f0b888            CTS         -19.9       -19.9         +7.0       --        --     --                `Reset and BIST mend`_
 global route, 2ef2d05           GRT         -5.5        -5.5          +0.7       0         --     --                `Reset and BIST mend`_
+detailed route, 2ef2d05 [18]    DRT         --          --            --         0         50     --                `Reset and BIST mend`_
+mode passes, 8e058ca            CTS         -20.0       -20.0         +7.0       --        --     --                `Reset and BIST mend`_
+global route, 8e058ca           GRT         -37.0       -37.0         +10.0      0         --     --                `Reset and BIST mend`_
 ==============================  ==========  ==========  ============  =========  ========  =====  ================  ======================
 
 .. _First synthesis: first_synthesis.rst
@@ -115,6 +118,7 @@ global route, 2ef2d05           GRT         -5.5        -5.5          +0.7      
 [15] one clock leaf routed again on M4 to M7 in a window (0 router markers there), then the swap ECO; figures from the swap ECO's closing read, the leaf's registers at 22.1 ps of clock slew at TT.
 [16] SIGNOFF PASS for both loads, every own check passing; release 1.1.
 [17] release 1.1 built by make -j3 signoff from a clean checkout into an empty folder in 6 h 39 min; SIGNOFF PASS for both loads (lock not applicable there), every own check passing, the final DEF byte-identical to the release's.
+[18] router markers after its eighth pass; the run was stopped with the session during the ninth pass, which had 17 markers left at 80% of its tiles, 5 h 6 min into the route.
 
 Records that belong to no single row: `scan_enable held low`_ (the case in
 func, its path reports and the buffer tree) and `Worst paths dee010a`_ (each

@@ -162,6 +162,59 @@ pass left the same 50. The ninth, a stubborn-tiles pass, had 17 left at
 80% of its tiles at 14:26, 5 h 6 min into the route. The route, the ECOs,
 the views and the sign-off of this run had not ended when this record was
 written, and the run was stopped with the session, so no routed database of
-the mended RTL exists yet. A next run can start from the global route of
-2ef2d05 (``5_1_grt.odb``) where the build folder is kept. The mended RTL is therefore not yet signed off on
-a layout, and release 1.1 remains the signed-off layout.
+the mended RTL exists yet. Its global route (``5_1_grt.odb``
+of 2ef2d05) was kept in the build folder but not routed again, since the
+router repeats a route pass for pass at a fixed thread count and would have
+met the same patches.
+
+Second layout run, with padding at the split-point clock cells
+---------------------------------------------------------------
+
+Cause. The two patches lie where the bucket map's split-point clock gates
+cluster. The tree gives each of the 139 gates (63 split-point gates and 76
+band copies) a ``BUFx12`` root and two ``BUFx12`` fanout buffers beside it,
+417 buffers in all. On the global-routed database of 2ef2d05 a 6 x 6 um
+window at (67.5, 30.5) um held 212 cells at 79% cell area, among them 12
+of those gates and 20 of their buffers, and the 3 x 3 um bins with the
+most clock cells (13 to 16), around (93 to 102, 27 to 36) um, held 81% to
+100% cell area (cells counted by their centres), against a placement
+density of 62%.
+
+Change (8e058ca, ``flow/clock_padding.tcl``). Every cell that drives a
+split-point clock net, 556 in all, carries two sites of placement padding
+on each side in each legalization after the tree: the tree's own, the mode
+passes' and the global-route repair's. Tried on the tree database of
+2ef2d05, the padding moved 1,442 cells by at most 5.3 um and
+``check_placement`` passed.
+
+``make -j3 signoff`` was started at 15:05 UTC on 2026-12-26 in the build
+folder of the first run, so it began at the clock stage. Its figures, from
+``reports/4_cts.txt``, ``4_cts_modes.txt``, ``5_1_grt.txt`` and
+``5_1_grt_modes.txt``:
+
+==============================  ========  ===========================================
+stage                           ended     figures (SS unless noted, ps)
+==============================  ========  ===========================================
+clock tree and func repair      15:24     setup -45.6 (TNS -262.9), hold +11.7;
+                                          FF hold +5.8; core_clk registers
+                                          584.7 / 612.9 / 688.6 at SS
+mode passes                     15:43     func setup -20.0 (one endpoint), hold
+                                          +16.9; FF hold +7.0
+global route and repair         16:11     setup -37.0 (one endpoint), hold +14.5;
+                                          FF setup +148.6, hold +10.0; 0 pins
+                                          over the slew or capacitance limit
+==============================  ========  ===========================================
+
+The legalizations after the tree moved single cells by up to 18 to 24 um
+(the tree's 18.2 um, the func mode pass 22.1 um, the global-route repair
+24.4 um). The worst setup path at global route, read again in a session of
+its own on the route's parasitics (-27.1 ps there), runs from the input
+``bucket_in_tdata[56]`` through two RVT ``HB4xp67`` hold cells (149 and
+141 ps) to ``u_sort_engine.u_load.beat_data[56]_reg``: a port whose hold
+repair costs its setup, as in the first run, where the same register group
+led the list. The padding does not lie on it. Shift and capture read
++151.1 ps of setup and +4.2 ps of hold at SS, +7.0 ps of hold at FF.
+The detailed route started at 16:15.
+
+The mended RTL is therefore not yet signed off on a layout, and release 1.1
+remains the signed-off layout.
