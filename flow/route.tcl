@@ -35,6 +35,27 @@ if {$::env(ROUTE_STEP) eq "global"} {
   source flow/clock_padding.tcl
   pad_split_clock_cells
 
+  # Split-point clock nets without the tree's non-default rule
+  # The tree gives each tree's root nets double spacing: here the gate's
+  # output and its root buffer's output, a few microns each, for each of the
+  # bucket map's 139 split-point gates. With the padding of
+  # flow/clock_padding.tcl the detailed route still left 89 markers after its
+  # fifth pass, 66 of them on these nets, mostly metal spacing on M2 and M3
+  # where they leave their pins among the gates (runs, reset and BIST mend).
+  # On nets this short the wider spacing guards against little coupling.
+  set freed 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[string match *u_bucket_map.g_split*split_clock* [$net getName]]
+        && [$net getNonDefaultRule] ne "NULL"} {
+      $net setNonDefaultRule NULL
+      incr freed
+    }
+  }
+  if {$freed == 0} {
+    error "no split-point clock net carries a non-default rule"
+  }
+  utl::report "$freed split-point clock nets routed without the tree's non-default rule"
+
   # Far clock leaves stay as the tree built them. Moved to their registers
   # (39cc281) they spread core_clk to 86.7 ps on the placement estimate;
   # with a double-width wire on M4 to M7 (a4851c4) the router left 525
