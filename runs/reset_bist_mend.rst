@@ -214,7 +214,52 @@ its own on the route's parasitics (-27.1 ps there), runs from the input
 repair costs its setup, as in the first run, where the same register group
 led the list. The padding does not lie on it. Shift and capture read
 +151.1 ps of setup and +4.2 ps of hold at SS, +7.0 ps of hold at FF.
-The detailed route started at 16:15.
+The detailed route started at 16:15, at fourteen threads, and peaked at
+47.8 GB, at the machine's memory with a little swap.
+
+=====  =========  ============  ==========================  ==================
+pass   markers    first run     naming a split-point        of them a root
+                                clock net                   net (``clknet_0_``)
+=====  =========  ============  ==========================  ==================
+0      33,819     33,046
+1      4,518      4,534
+2      3,485      3,436
+3      460        285           228                         207
+4      150        181           101                         92
+5      89         59            65                          60
+=====  =========  ============  ==========================  ==================
+
+(The commit message of d84441b gives 66 for the fifth pass; the count of
+the marker report is 65.)
+
+The first six passes took 2 h 53 min (28, 42, 34, 30, 21 and 18 min). The
+markers lay in the same two patches, at about (60 to 70, 20 to 30) um and
+(90 to 100, 30 to 40) um. The padding had not thinned the cells there: on
+this run's global-route database the 3 x 3 um bins with the most clock cells
+(11 to 14) held 72% to 100% cell area, and the 6 x 6 um window at (67.5,
+30.5) um 79%, as before. After the third pass the 207 markers on a root net lay
+mostly on M3 (91) and M2 (76), most of them metal spacing, and 31 markers
+named VSS.
+
+Cause. The tree gives the nets at the top of each tree a non-default rule of
+double spacing (``CTS_NDR_*``). In the bucket map those are, for each of the
+139 gates, the gate's output and its root buffer's output: 278 nets of a few
+microns, each leaving its pins on M2 and M3 among the gates and buffers,
+where double spacing leaves the router little room. On nets this short the
+rule guards against little coupling.
+
+The route was stopped at 19:16, at the start of its sixth pass, since the
+first run had stalled at about 50 markers in the same patches from its
+sixth pass on, at 30 to 60 min a pass.
+
+Third layout run, without the non-default rule on the split-point nets
+----------------------------------------------------------------------
+
+Change (d84441b, ``flow/route.tcl``). The global-route stage
+takes the rule off the 278 split-point clock nets before it routes; the 268
+other tree nets that carry one keep it. The padding stays. ``make -j3
+signoff`` was started again at 19:18 in the same build folder, so it began
+at the global route, from the second run's mode passes (``4_cts.odb``).
 
 The mended RTL is therefore not yet signed off on a layout, and release 1.1
 remains the signed-off layout.
