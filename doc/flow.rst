@@ -152,6 +152,13 @@ pin access, 45% of M3, 25% of M4 and 15% of M5 to M7. With 40% of M2 and
 passes and about four hours for its last 83 markers on M2 to M4 while M5
 and M7 were under a fifth full (runs, fifth pass 26bd94a).
 
+The tree gives the nets at the top of each tree a non-default rule of double
+spacing. The global-route stage takes it off the bucket map's 278
+split-point clock nets, each gate's output and its root buffer's output, a
+few microns long and crowded among the gates, where the rule left most of
+the detailed route's markers on M2 and M3 (runs, reset and BIST mend). The
+other 268 tree nets that carry the rule keep it.
+
 The tree's leaves are routed as the tree stage placed them. In the fifth
 pass legalization had left some in columns at a macro's edge, and one of
 them, 47 um from its five flops, missed the clock-pin slew limit at TT.

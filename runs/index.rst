@@ -77,6 +77,7 @@ global route, 2ef2d05           GRT         -5.5        -5.5          +0.7      
 detailed route, 2ef2d05 [18]    DRT         --          --            --         0         50     --                `Reset and BIST mend`_
 mode passes, 8e058ca            CTS         -20.0       -20.0         +7.0       --        --     --                `Reset and BIST mend`_
 global route, 8e058ca           GRT         -37.0       -37.0         +10.0      0         --     --                `Reset and BIST mend`_
+detailed route, 8e058ca [19]    DRT         --          --            --         0         89     --                `Reset and BIST mend`_
 ==============================  ==========  ==========  ============  =========  ========  =====  ================  ======================
 
 .. _First synthesis: first_synthesis.rst
@@ -119,6 +120,7 @@ global route, 8e058ca           GRT         -37.0       -37.0         +10.0     
 [16] SIGNOFF PASS for both loads, every own check passing; release 1.1.
 [17] release 1.1 built by make -j3 signoff from a clean checkout into an empty folder in 6 h 39 min; SIGNOFF PASS for both loads (lock not applicable there), every own check passing, the final DEF byte-identical to the release's.
 [18] router markers after its eighth pass; the run was stopped with the session during the ninth pass, which had 17 markers left at 80% of its tiles, 5 h 6 min into the route.
+[19] router markers after its fifth pass (2 h 53 min); stopped at the start of the sixth, most markers on the split-point root nets, whose non-default rule d84441b takes off.
 
 Records that belong to no single row: `scan_enable held low`_ (the case in
 func, its path reports and the buffer tree) and `Worst paths dee010a`_ (each

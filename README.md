@@ -27,9 +27,15 @@ the working checkout passes.
 bugs that release 1.1 has: `stage_out_tvalid` stayed high up to a cycle
 after `core_rst_n` fell, and `STATUS[4]` and `[5]` went on reporting the
 previous BIST while a second one ran. Two new bench runs fail on the old RTL
-and pass on the new (`runs/reset_bist_mend.rst`). The layout run of the
-mended RTL reached the detailed route (17 markers left in its ninth pass)
-and has not ended, so the mended RTL is not signed off on a layout. The
+and pass on the new (`runs/reset_bist_mend.rst`). Three layout runs of the
+mended RTL were made in turn (`runs/reset_bist_mend.rst`). The first
+stalled at about 50 router markers in the bucket map's split-point clock
+gating and was stopped with its session. The second, with placement padding
+around those gates' tree cells (8e058ca), left 89 markers after six router
+passes, most on the gates' short root nets, and was stopped. The third
+routes those nets without the tree's double-spacing rule (d84441b) and had
+not ended when this was written. The mended RTL is therefore not signed
+off on a layout, and the flow at HEAD has not given a signed-off layout. The
 layout figures below are release 1.1's, and its layout still has both
 bugs. The size check, now held against the planned 49,000 cells, fails and
 is listed in `signoff/pending`.
