@@ -261,5 +261,19 @@ other tree nets that carry one keep it. The padding stays. ``make -j3
 signoff`` was started again at 19:18 in the same build folder, so it began
 at the global route, from the second run's mode passes (``4_cts.odb``).
 
+==============================  ========  ===========================================
+stage                           ended     figures (SS unless noted, ps)
+==============================  ========  ===========================================
+global route and repair         19:49     setup -3.8 (one endpoint), hold +27.7;
+                                          FF setup +159.6, hold +4.1; 0 pins over
+                                          the slew or capacitance limit; no
+                                          overflow (M2 43.3%, M3 42.2%, M4 41.6%)
+shift and capture, read only    19:54     setup +146.4, hold +3.5 at SS; hold
+                                          -3.5 (TNS -6.2) at FF, left to the
+                                          swap ECO's hold swaps
+==============================  ========  ===========================================
+
+The detailed route started at 19:54 at fourteen threads.
+
 The mended RTL is therefore not yet signed off on a layout, and release 1.1
 remains the signed-off layout.
