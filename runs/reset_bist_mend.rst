@@ -275,5 +275,17 @@ shift and capture, read only    19:54     setup +146.4, hold +3.5 at SS; hold
 
 The detailed route started at 19:54 at fourteen threads.
 
+=====  =========  ==========  ==========  =========
+pass   markers    minutes     second run  first run
+=====  =========  ==========  ==========  =========
+0      29,987     19.5        33,819      33,046
+1      3,559      27.2        4,518       4,534
+=====  =========  ==========  ==========  =========
+
+Its first two passes were faster and left fewer markers than either
+earlier run's, and its peak memory was 44.1 GB against 47.8 GB. The route
+had not ended at 20:55, when this was written; where it stops and what
+markers it leaves are not known yet.
+
 The mended RTL is therefore not yet signed off on a layout, and release 1.1
 remains the signed-off layout.
