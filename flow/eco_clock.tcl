@@ -190,8 +190,11 @@ if {$step eq "select"} {
     }
   }
   puts $report "clock sinks over 90% of the $limit_ps ps slew limit at TT, routed database, new extraction:\n[join $near \n]"
+  # An empty list leaves the file empty, which make reads as "no net".
   set names [open $names_path w]
-  puts $names [join $selected \n]
+  if {[llength $selected]} {
+    puts $names [join $selected \n]
+  }
   close $names
   if {![llength $selected]} {
     puts $report "no clock net over the limit; the ECO leaves the database as it is"
