@@ -79,6 +79,7 @@ mode passes, 8e058ca            CTS         -20.0       -20.0         +7.0      
 global route, 8e058ca           GRT         -37.0       -37.0         +10.0      0         --     --                `Reset and BIST mend`_
 detailed route, 8e058ca [19]    DRT         --          --            --         0         89     --                `Reset and BIST mend`_
 global route, d84441b           GRT         -3.8        -3.8          +4.1       0         --     --                `Reset and BIST mend`_
+detailed route, d84441b         DRT         +12.9 [2]   0 [2]         -34.5 [2]  0         0      --                `Reset and BIST mend`_
 ==============================  ==========  ==========  ============  =========  ========  =====  ================  ======================
 
 .. _First synthesis: first_synthesis.rst

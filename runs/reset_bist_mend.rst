@@ -280,12 +280,29 @@ pass   markers    minutes     second run  first run
 =====  =========  ==========  ==========  =========
 0      29,987     19.5        33,819      33,046
 1      3,559      27.2        4,518       4,534
+2      2,170      17.1        3,485       3,436
+3      69         9.5         460         285
+4      9          3.0         150         181
+5      9          0.8         89          59
+6      0          11.2        --          51
 =====  =========  ==========  ==========  =========
 
-Its first two passes were faster and left fewer markers than either
-earlier run's, and its peak memory was 44.1 GB against 47.8 GB. The route
-had not ended at 20:55, when this was written; where it stops and what
-markers it leaves are not known yet.
+The route ended at 21:28 with no marker after seven passes, in 1 h 28 min
+at a peak of 44.1 GB (release 1.1's: 13 passes, 3 h 40 min, 46.9 GB). The
+nine markers of the fourth and fifth passes were metal spacing and shorts
+on M3 against VDD or VSS, scattered over the core, none in the bucket map's
+split-point gating. ``check_antennas`` found no violation (the kit has no
+antenna rules). On the placement estimate the routed database reads SS
+setup +12.9 ps and hold +24.0 ps, FF setup +141.1 ps and hold -34.5 ps
+(TNS -5.60 ns); the swap ECO repairs on the extracted wires (release 1.1's
+route read -56.5 ps of FF hold at this point).
+
+The clock-leaf ECO found no clock sink over 90% of the 60 ps limit at TT,
+and then stopped: its select step wrote a net list holding one newline,
+which make took for a net, and the cut step found no window
+(``eco_clock.tcl``, 290). The list is now empty when there is no net
+(41de7a7), and ``make -j3 signoff`` was started again at 21:38 from the
+routed database.
 
 The mended RTL is therefore not yet signed off on a layout, and release 1.1
 remains the signed-off layout.
