@@ -304,5 +304,21 @@ which make took for a net, and the cut step found no window
 (41de7a7), and ``make -j3 signoff`` was started again at 21:38 from the
 routed database.
 
+The swap ECO (21:39 to 21:51) read func on the extracted wires at SS setup
+-8.3 ps (TNS -12.1 ps) and FF hold -0.3 ps, with one pin over the slew
+limit (``slew_split_19987/A``, 327.4 ps). It made 104 flavour swaps (5 for
+setup, 1 for slew, 64 for hold in func and 34 in shift) and no change of
+wire. Its closing read, a session of its own on the final database:
+
+  5_eco func after, read slow setup 3.4 tns 0.0 hold 28.1 tns 0.0 fast setup 147.2 tns 0.0 hold 7.4 tns 0.0 slew violations 0
+
+The figures that the func and shift sessions print after their swaps
+(down to -1,523 ps) are the in-session error listed in `Closure pass
+51a24dd`_ and are not the database's. The capture sessions, which read the
+database afresh after the shift swaps, read +8.4 ps of hold at SS and
++1.9 ps at FF; the sign-off reads every mode again.
+
+.. _Closure pass 51a24dd: closure_51a24dd.rst
+
 The mended RTL is therefore not yet signed off on a layout, and release 1.1
 remains the signed-off layout.
