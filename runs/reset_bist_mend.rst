@@ -291,7 +291,8 @@ The route ended at 21:28 with no marker after seven passes, in 1 h 28 min
 at a peak of 44.1 GB (release 1.1's: 13 passes, 3 h 40 min, 46.9 GB). The
 nine markers of the fourth and fifth passes were metal spacing and shorts
 on M3 against VDD or VSS, scattered over the core, none in the bucket map's
-split-point gating. ``check_antennas`` found no violation (the kit has no
+split-point gating (picture of the routed database:
+``5_route_d84441b.png``). ``check_antennas`` found no violation (the kit has no
 antenna rules). On the placement estimate the routed database reads SS
 setup +12.9 ps and hold +24.0 ps, FF setup +141.1 ps and hold -34.5 ps
 (TNS -5.60 ns); the swap ECO repairs on the extracted wires (release 1.1's
