@@ -309,7 +309,7 @@ The swap ECO (21:39 to 21:51) read func on the extracted wires at SS setup
 -8.3 ps (TNS -12.1 ps) and FF hold -0.3 ps, with one pin over the slew
 limit (``slew_split_19987/A``, 327.4 ps). It made 104 flavour swaps (5 for
 setup, 1 for slew, 64 for hold in func and 34 in shift) and no change of
-wire. Its closing read, a session of its own on the final database:
+wire. Its closing read, a session of its own on the final database::
 
   5_eco func after, read slow setup 3.4 tns 0.0 hold 28.1 tns 0.0 fast setup 147.2 tns 0.0 hold 7.4 tns 0.0 slew violations 0
 
@@ -319,7 +319,11 @@ The figures that the func and shift sessions print after their swaps
 database afresh after the shift swaps, read +8.4 ps of hold at SS and
 +1.9 ps at FF; the sign-off reads every mode again.
 
-.. _Closure pass 51a24dd: closure_51a24dd.rst
-
-The mended RTL is therefore not yet signed off on a layout, and release 1.1
+Finishing (``6_final.odb`` at 21:54, GDS at 21:57) and the hand-off views
+(22:05) followed, and the sign-off of both loads with the own checks
+started at 22:06 in the same ``make`` run. It takes about 72 min, longer
+than the session had left, so this record ends without its verdict. The
+mended RTL is therefore not yet signed off on a layout, and release 1.1
 remains the signed-off layout.
+
+.. _Closure pass 51a24dd: closure_51a24dd.rst
