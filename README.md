@@ -36,8 +36,8 @@ passes, most on the gates' short root nets, and was stopped. The third
 routes those nets without the tree's double-spacing rule (d84441b): its
 detailed route ended with no marker after seven passes in 1 h 28 min, and
 the swap ECO's closing read is SS setup +3.4 ps and FF hold +7.4 ps with no
-pin over the slew limit (`runs/5_route_d84441b.png`). Its finishing, views
-and sign-off had not ended when this was written. The mended RTL is therefore not signed
+pin over the slew limit (`runs/5_route_d84441b.png`). Its finishing and
+views ended; its sign-off had not ended when this was written. The mended RTL is therefore not signed
 off on a layout, and the flow at HEAD has not given a signed-off layout. The
 layout figures below are release 1.1's, and its layout still has both
 bugs. The size check, now held against the planned 49,000 cells, fails and
