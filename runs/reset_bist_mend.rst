@@ -322,8 +322,17 @@ database afresh after the shift swaps, read +8.4 ps of hold at SS and
 Finishing (``6_final.odb`` at 21:54, GDS at 21:57) and the hand-off views
 (22:05) followed, and the sign-off of both loads with the own checks
 started at 22:06 in the same ``make`` run. It takes about 72 min, longer
-than the session had left, so this record ends without its verdict. The
-mended RTL is therefore not yet signed off on a layout, and release 1.1
-remains the signed-off layout.
+than the session had left, so this record ends without its verdict.
+
+What had ended by 22:49: the own checks (``make checks``) ended with exit
+status 0 (interface, reset four-state on the RTL and the netlist, SLVT
+share 0.92%, merge timing +24.4 ps, clock figures, BIST, scan shift and
+capture four-state all PASS). Of sign-off's checks, each load had reported
+lock, design, structure, bench, coverage, equiv, placement, lvs, grid,
+power, gatesim, crossings, rtl, electrical, parasitics, slack (84 of 84
+items in func), corners, macros, ir, drc and mutants as PASS and size as
+OPEN (the pending row); the rest had not reported, and neither load had a
+verdict. The mended RTL is therefore not yet signed off on a layout, and
+release 1.1 remains the signed-off layout.
 
 .. _Closure pass 51a24dd: closure_51a24dd.rst
