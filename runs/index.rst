@@ -80,6 +80,8 @@ global route, 8e058ca           GRT         -37.0       -37.0         +10.0     
 detailed route, 8e058ca [19]    DRT         --          --            --         0         89     --                `Reset and BIST mend`_
 global route, d84441b           GRT         -3.8        -3.8          +4.1       0         --     --                `Reset and BIST mend`_
 detailed route, d84441b         DRT         +12.9 [2]   0 [2]         -34.5 [2]  0         0      --                `Reset and BIST mend`_
+swap ECO, d84441b               ECO         +3.4 [5]    0 [5]         +7.4 [5]   --        --     --                `Reset and BIST mend`_
+sign-off, 9b3f32c [20]          final       +1.1        0             +1.9       --        0      14,440            `Reset and BIST mend`_
 ==============================  ==========  ==========  ============  =========  ========  =====  ================  ======================
 
 .. _First synthesis: first_synthesis.rst
@@ -123,6 +125,7 @@ detailed route, d84441b         DRT         +12.9 [2]   0 [2]         -34.5 [2] 
 [17] release 1.1 built by make -j3 signoff from a clean checkout into an empty folder in 6 h 39 min; SIGNOFF PASS for both loads (lock not applicable there), every own check passing, the final DEF byte-identical to the release's.
 [18] router markers after its eighth pass; the run was stopped with the session during the ninth pass, which had 17 markers left at 80% of its tiles, 5 h 6 min into the route.
 [19] router markers after its fifth pass (2 h 53 min); stopped at the start of the sixth, most markers on the split-point root nets, whose non-default rule d84441b takes off.
+[20] the third layout run of the mended RTL (flow d84441b and 41de7a7); SIGNOFF OPEN for both loads, size the only check not passed (its pending row), every own check passing; hold is the worst of every mode, capture at FF.
 
 Records that belong to no single row: `scan_enable held low`_ (the case in
 func, its path reports and the buffer tree) and `Worst paths dee010a`_ (each

@@ -4,7 +4,7 @@ Reset and BIST mend
 Two port rules of *Shofar-SMD interface* were broken by release 1.1, and
 the RTL at commit 7f0b888 mends both. This record covers the mend, the bench
 runs that catch each bug, the size check against the planned 49,000 cells,
-and the layout run of the mended RTL.
+the three layout runs of the mended RTL and the sign-off of the third.
 
 The bugs
 --------
@@ -320,19 +320,74 @@ database afresh after the shift swaps, read +8.4 ps of hold at SS and
 +1.9 ps at FF; the sign-off reads every mode again.
 
 Finishing (``6_final.odb`` at 21:54, GDS at 21:57) and the hand-off views
-(22:05) followed, and the sign-off of both loads with the own checks
-started at 22:06 in the same ``make`` run. It takes about 72 min, longer
-than the session had left, so this record ends without its verdict.
+(22:05) followed, and ``make -j3 signoff`` started the sign-off of both
+loads with the own checks at 22:06 in the same ``make`` run. The session
+ended before a verdict, and the sign-off was run again in full from the kept
+build folder (`Sign-off of the third run`_).
 
-What had ended by 22:49: the own checks (``make checks``) ended with exit
-status 0 (interface, reset four-state on the RTL and the netlist, SLVT
-share 0.92%, merge timing +24.4 ps, clock figures, BIST, scan shift and
-capture four-state all PASS). Of sign-off's checks, each load had reported
-lock, design, structure, bench, coverage, equiv, placement, lvs, grid,
-power, gatesim, crossings, rtl, electrical, parasitics, slack (84 of 84
-items in func), corners, macros, ir, drc and mutants as PASS and size as
-OPEN (the pending row); the rest had not reported, and neither load had a
-verdict. The mended RTL is therefore not yet signed off on a layout, and
-release 1.1 remains the signed-off layout.
+Sign-off of the third run
+-------------------------
+
+``make -j3 signoff`` at 9b3f32c, a clean tree whose flow files are those of
+d84441b and 41de7a7, ran from 23:32 to 01:27 on 15 cores. Every stage
+stamp matched the checkout's content, so only the two loads and the own
+checks ran, on the final database of the third run. The exceptions,
+clocks, sdc and routing checks reported last, 1 h 50 min to 1 h 56 min in::
+
+  SIGNOFF OPEN shofar_smd-func (not signed off): 27 passed; open: size; not applicable: frozen, antenna, rebuilt, levels, faults, record
+  SIGNOFF OPEN shofar_smd-shift (not signed off): 27 passed; open: size; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The one check that is not passed is size, on its pending row (75,917
+synthesized cells, buffers and ties aside, against 73,500; `Size`_). Every
+other check passes in both loads, and ``make checks`` ended with exit
+status 0. The excerpt, generated from the two reports by
+``scripts/signoff_summary.py``, is `signoff_9b3f32c_summary.txt`_, and the
+figures are in ``runs/signoff.csv`` (``--record``).
+
+========================  ==============================  ==============================
+figure                    release 1.1 (c56019a)           third run (9b3f32c)
+========================  ==============================  ==============================
+verdict, both loads       SIGNOFF PASS                    SIGNOFF OPEN, size only
+setup, worst              +2.5 ps, func at SS             +1.1 ps, func at SS
+hold, worst               +6.5 ps, func at FF             +1.9 ps, capture at FF
+signal slew, worst        319.2 ps at SS                  313.4 ps at SS
+clock slew, worst         54.1 ps at TT                   44.6 ps at TT
+port skew at TT           24.5 ps                         18.4 ps (26.2 ps at SS)
+placed cells              93,656                          93,912
+cell area                 14,480 um2                      14,440 um2
+utilization (own check)   55.20%                          55.11%
+router markers            0                               0
+IR drop, func, VDD        2.02% (14.2 mV)                 2.03% (14.2 mV)
+IR drop, shift, VDD       0.30%                           0.30%
+SLVT share                1.40%                           0.92%
+========================  ==============================  ==============================
+
+Worst paths from the func load's slack check (the shift load's reads the
+same)::
+
+  setup/func/SS      +1.1 ps    bucket_in_tdata[79] to u_sort_engine.u_load.beat_data[79]_reg/D
+  setup/func/TT      +100.7 ps  stage_out_tready to stage_out_tdata[105]_reg/D
+  hold/func/SS       +28.1 ps   u_binner.u_bucket_stage.spill_bucket[4]_reg/QN to u_binner.u_bucket_stage.spill_bucket[1]_reg/SI
+  hold/func/FF       +5.8 ps    scan_in[0] to u_binner.u_bucket_map.g_split[61].point[16]_reg/SI
+  setup/shift/SS     +691.9 ps  ring_node_id[1] to ring_out_data[21]_reg/D
+  hold/shift/SS      +8.4 ps    response_read_data[19]_reg/QN to u_ring_node.serve_read_data[19]_reg/D
+  hold/shift/FF      +3.7 ps    scan_in[0] to u_binner.u_bucket_map.g_split[61].point[16]_reg/SI
+  setup/capture/SS   +244.7 ps  scan_enable to u_shift_phase.u_group_gate_0.u_cell/ENA
+  hold/capture/FF    +1.9 ps    scan_in[0] to u_binner.u_bucket_map.g_split[61].point[16]_reg/SI
+
+The margins are thinner than release 1.1's. The setup path is the
+``bucket_in`` input budget into the sort engine's load register, and the
+hold path is ``scan_in[0]`` into the first flop of chain 0, a port path
+whose margin rests on the input delay of the scan SDC. A parent that times
+the block flat should expect hold inside the block to read a few
+picoseconds worse than here. The functional VDD drop is 2.03%, under the
+2.4% limit and still over the 2.0% design budget (``signoff/pending``). The
+SRAM timing and power behind these figures come from the fakeram views, so
+they are estimates.
+
+The ECO stages in this layout: the swap ECO made 104 flavour swaps, and the
+clock-leaf ECO found no clock net over 90% of the 60 ps limit, so it
+changed nothing. The sizing and route ECO (``ECO_KIND=route``) was not run.
 
 .. _Closure pass 51a24dd: closure_51a24dd.rst
+.. _signoff_9b3f32c_summary.txt: signoff_9b3f32c_summary.txt
