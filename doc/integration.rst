@@ -117,24 +117,24 @@ scan leaves the registers in an arbitrary state. In function and memory BIST
 The block balances its tree so that every register lies within 50 ps of
 the mean ``core_clk`` arrival. The top balances its own tree to the clock
 pins against the insertion delay below, which the Liberty views also carry.
-These are the register arrivals of the release 1.1 database (sixth pass,
-flow 725b1fc, with the clock-leaf and swap ECOs of c56019a), from the
-project's clock figures on extracted
-wires with each corner's libraries loaded alone (``make checks``, targets
-``check-clocks`` and ``check-clocks-corners``):
+These are the register arrivals of the release 1.2 database (the mended
+RTL's third layout run, flow d84441b, with the swap ECO), from the
+project's clock figures on extracted wires with each corner's libraries
+loaded alone (``make checks`` at 9b3f32c, targets ``check-clocks`` and
+``check-clocks-corners``):
 
 =============  ======  ======================  ======================  ======================
 clock          sinks   SS min/mean/max (ps)    TT min/mean/max (ps)    FF min/mean/max (ps)
 =============  ======  ======================  ======================  ======================
-``core_clk``   18,947  530.3 / 562.1 / 601.4   389.0 / 413.3 / 445.7   309.7 / 330.0 / 359.0
-``ring_clk``   376     170.8 / 173.6 / 176.1   121.6 / 124.2 / 126.4   94.0 / 96.6 / 98.7
+``core_clk``   18,947  538.2 / 568.9 / 594.5   395.4 / 417.9 / 437.8   315.1 / 333.3 / 349.1
+``ring_clk``   376     164.9 / 167.4 / 169.9   117.7 / 120.0 / 122.3   91.1 / 93.5 / 95.9
 =============  ======  ======================  ======================  ======================
 
-The farthest register lies 39.3 ps from the mean ``core_clk`` arrival at SS,
-32.5 ps at TT and 29.0 ps at FF. In shift and capture ``test_clk`` reaches
-the core registers through the clock muxes at 592.2 ps on average at SS
-(435.2 ps at TT, 346.8 ps at FF), about 30 ps after ``core_clk`` does, and
-the ring registers at 641.7 ps (453.0 ps, 348.5 ps).
+The farthest register lies 30.7 ps from the mean ``core_clk`` arrival at SS,
+22.5 ps at TT and 18.2 ps at FF. In shift and capture ``test_clk`` reaches
+the core registers through the clock muxes at 607.2 ps on average at SS
+(445.3 ps at TT, 354.5 ps at FF), about 38 ps after ``core_clk`` does at
+SS, and the ring registers at 656.9 ps (464.6 ps, 358.7 ps).
 
 Resets
 ------
@@ -192,9 +192,9 @@ The block sits under 18 whole pads, nine per rail.
 The IR-drop limit is 3% per rail at 1.25 times each peak load, or 2.4% at the
 peak itself, and it covers the block and the top together, because their
 drops add. The block's own drop below the bumps, measured from the M9 points
-under the pads, is 2.02% of VDD at the functional peak, or 2.53% at 1.25
-times the peak (the release 1.1 sign-off, an estimate, since the SRAMs'
-power comes from their fakeram views). That leaves the top about 0.47% at
+under the pads, is 2.03% of VDD at the functional peak, or 2.53% at 1.25
+times the peak (the release 1.2 sign-off at 9b3f32c, an estimate, since the
+SRAMs' power comes from their fakeram views). That leaves the top about 0.47% at
 1.25 times the peak for its bumps, package and anything it adds between them
 and the block.
 
@@ -301,29 +301,30 @@ Two things about the test-mode models need care at the top:
   therefore count from ``test_clk`` at the block's pin.
 
 The arcs are referred to the block's clock pins, so they include the tree
-inside the block. For example, on the third pass's database (first index of
-each table, rising data):
+inside the block. For example, on the release 1.2 database (first index of
+each table, rising data; the tree rows are the flops' clock arrivals from
+the own clock figures):
 
 ==========  ================================================  =======  =======  =======
 model       arc (ps)                                          slow     typical  fast
 ==========  ================================================  =======  =======  =======
-func        ``core_clk`` tree, shortest and longest           483-576  358-430  286-348
-func        ``core_clk`` to ``sorted_out_tvalid``             905.1    664.9    526.7
-func        ``record_in_tdata[0]`` setup to ``core_clk``      -264.0   -213.9   -186.6
-func        ``record_in_tdata[0]`` hold to ``core_clk``       353.3    275.8    231.0
-func        ``ring_clk`` to ``ring_out_valid``                290.2    204.8    156.2
-shift       ``test_clk`` tree, shortest and longest           535-660  392-466  311-374
-shift       ``test_clk`` to ``scan_out[0]``                   858.2    615.1    477.3
-shift       ``scan_in[0]`` setup to ``test_clk``              -288.0   -233.5   -196.6
-shift       ``scan_in[0]`` hold to ``test_clk``               343.9    270.7    227.5
-shift       ``test_clk`` to ``ring_out_valid``                771.1    541.2    413.5
+func        ``core_clk`` tree, shortest and longest           538-595  395-438  315-349
+func        ``core_clk`` to ``sorted_out_tvalid``             902.3    662.5    524.1
+func        ``record_in_tdata[0]`` setup to ``core_clk``      -278.1   -227.6   -196.0
+func        ``record_in_tdata[0]`` hold to ``core_clk``       333.9    265.3    225.5
+func        ``ring_clk`` to ``ring_out_valid``                277.7    196.3    150.2
+shift       ``test_clk`` tree, shortest and longest           577-633  423-465  336-370
+shift       ``test_clk`` to ``scan_out[0]``                   831.6    606.8    479.1
+shift       ``scan_in[0]`` setup to ``test_clk``              -424.8   -326.0   -269.5
+shift       ``scan_in[0]`` hold to ``test_clk``               472.1    359.3    293.9
+shift       ``test_clk`` to ``ring_out_valid``                783.3    550.7    422.1
 ==========  ================================================  =======  =======  =======
 
 At slow, data on ``record_in_tdata[0]`` is still caught by a ``core_clk``
-edge if it arrives up to 264 ps after that edge reaches the pin, and it must
-stay stable until 353.3 ps after the edge, because the capturing register
-sees the edge only after the tree. The capture models give the same figures
-as the shift models.
+edge if it arrives up to 278 ps after that edge reaches the pin, and it must
+stay stable until 333.9 ps after the edge, because the capturing register
+sees the edge only after the tree. The capture models give the same
+figures as the shift models.
 
 Parasitics and constraints
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -341,8 +342,7 @@ the one nearest the mean clock arrival at SS (for ``core_clk`` in func,
 sets the mode's cases on the ports as its source does: ``scan_enable`` and
 ``test_mode`` at 0 in func and bist, both at 1 in shift, and ``test_mode`` at
 1 in capture, where ``scan_enable`` is timed as it switches. The flow lifts
-those cases while it ties the budgets to registers behind the group gates,
-and the SDC views of the third pass were written without them.
+those cases while it ties the budgets to registers behind the group gates.
 Because they
 name internal pins, the SDC files serve flat timing with the netlist and
 SPEF, not timing against the models. ``shofar_smd_bist.sdc`` is the same
@@ -392,14 +392,9 @@ view that it can't parse:
   the mode's source SDC sets,
 * a manifest that leaves out a view or whose hash no longer matches it.
 
-``make -j2 views THREADS=2`` was run on a copy of the third pass's flow
-folder (RTL 4942da7, flow 51a24dd, swap ECO of e4136b1, finished from
-``5_eco``), with ``-o`` on its final database, DEF, netlist and GDS so that no
-flow stage ran again. The views were written from the working tree on
-0b44f66, in 17 sessions and 13 minutes. Each func model came out byte for
-byte as the third pass's model of its corner, and each capture model as the
-shift model of its corner, apart from the library name. ``make check-views``
-passed on it:
+``make check-views`` passes on the release 1.2 views, which ``make -j3
+signoff`` wrote in ``build/flow/views`` from the final database, one corner
+a session:
 
 ==================  ==========================================================
 view                result
@@ -409,19 +404,25 @@ LEF                 319.68 x 162.00 um, 2,054 signal pins, as the netlist
 Liberty             2,056 pins (2,054 ports, VDD, VSS) in every model, 3,046
                     arcs in func and 3,043 in shift and capture
 corner order        2,054 clock-to-output values in each mode, all in order;
-                    the closest is ``ring_out_data[28]`` fall in func (286.3,
-                    203.2 and 155.4 ps) and ``stage_out_tdata[217]`` fall in
-                    shift and capture (719.6, 527.6 and 419.4 ps)
-arcs                every port timed by the mode's SDC has arcs: 2,032 in
-                    func, to ``core_clk`` and ``ring_clk``, and 2,033 in
-                    shift and capture, to ``test_clk``
-SPEF                95,896 nets in each, the netlist's exactly, one extraction
+                    the closest is ``ring_out_data[20]`` fall in func (277.6,
+                    198.3 and 153.0 ps) and ``stage_out_tdata[206]`` fall in
+                    shift and capture (731.1, 535.3 and 424.5 ps)
+arcs                every port timed by the mode's SDC has arcs: 2,031 in
+                    func, to ``core_clk`` and ``ring_clk``, 2,031 in shift
+                    and 2,032 in capture, to ``test_clk``
+SPEF                96,090 nets in each, the netlist's exactly, one extraction
 SDC                 all four modes, two clocks in func and bist, one in shift
                     and capture
 ==================  ==========================================================
 
-To see it fail, the views and ``6_final.def`` were linked into another
-scratch folder, ``shofar_smd_capture_fast.lib`` was removed, the library in
+The three models of one mode are written in separate sessions, each with
+its corner's libraries alone, so the fast model carries the fast
+clock-to-output (524.1 ps to ``sorted_out_tvalid``, against 902.3 ps at
+slow).
+
+To see it fail, the views of the third pass and its ``6_final.def`` were
+linked into a scratch folder, ``shofar_smd_capture_fast.lib`` was removed,
+the library in
 ``shofar_smd_shift_typical.lib`` was renamed to ``shofar_smd_shift_slow``,
 and a shift model written with ``ring_test_clk`` kept was put in as
 ``shofar_smd_shift_slow.lib``. ``make check-views FLOW_DIR=...`` then
@@ -444,11 +445,3 @@ missing and an empty SDC, and a truncated SPEF in the earlier set of views.
 Not run: no top-level timing has used the models of any mode, so how
 closely they follow flat timing at the top is not measured, and the copied
 GDS was not checked again beyond the sign-off of ``6_final.gds``.
-
-The views that the third pass's own ``make signoff`` wrote into
-``build/flow/views`` had func models only, and ``make check-views`` of that
-time passed on them: 13 views, the SPEF files holding all 95,896 nets of the
-netlist, 2,054 clock-to-output values in corner order (the closest
-``ring_out_data[28]`` fall, 286.3, 203.2 and 155.4 ps). That database meets
-setup and hold in every mode and corner at sign-off, and still carries 62
-slew violations at SS.

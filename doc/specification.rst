@@ -4,7 +4,7 @@ Shofar-SMD specification
 Shofar-SMD is the coordinate sorter and duplicate marker of one memory
 channel in our sequencing secondary-analysis accelerator. It is a single
 hardened ASAP7 block, ``shofar_smd``, clocked at 1.0 GHz, with 12 SRAM macros
-and 93,656 placed cells in release 1.1, against a planned 49,000 (see
+and 93,912 placed cells in release 1.2, against a planned 49,000 (see
 Sizing). The die carries two copies of the block, one per memory channel,
 and this document covers one of them.
 
@@ -175,7 +175,7 @@ The planned size is about 49,000 placed cells, and the sign-off size check
 allows the synthesized netlist 1.5 times that, 73,500 cells, buffers and ties
 aside. The synthesized netlist of the RTL at commit 7f0b888 holds 75,917
 such cells (82,725 in all, 19,323 of them flops), 3.3% over that bar, and
-release 1.1 places 93,656 cells, so both figures are missed. The excess is
+release 1.2 places 93,912 cells, so both figures are missed. The excess is
 mostly the binner's flops and the leaf FIFOs above.
 
 Clocks
