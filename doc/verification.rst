@@ -299,6 +299,14 @@ write reaches the core. Scan chains are not checked by the shift run,
 because they are stitched after placement, and memory BIST is run only on
 the fakeram simulation models, which never fail.
 
+The reset monitor that runs in every test checks the five stream controls
+only from the third ``core_clk`` edge after ``core_rst_n`` falls. Only
+``reset_offer`` checks them at the fall and at each edge after it, so a
+reset in any other test is checked from its third edge on. ``bist_twice``
+can't tell its two runs apart by their result, because the bench has no way
+to plant a fault that only the second run meets. It checks ``STATUS[4]``
+and ``[5]`` at every poll and the time until done instead.
+
 Nor can the bench see a BIST address that reaches a staging macro
 permuted, for example with one bit inverted. March C- gives the same result
 under any fixed reordering of a macro's words, because its first element
