@@ -105,6 +105,7 @@ sign-off, 9b3f32c [20]          final       +1.1        0             +1.9      
 .. _Release 1.1: release_1_1.rst
 .. _Clean rebuild: clean_build_abbf0b0.rst
 .. _Reset and BIST mend: reset_bist_mend.rst
+.. _Release 1.2: release_1_2.rst
 
 [1] before the tree stage's repair; the ECO of 2fef320 failed on its own SPEF (STA-1670).
 [2] placement parasitics on the routed database.
@@ -125,7 +126,7 @@ sign-off, 9b3f32c [20]          final       +1.1        0             +1.9      
 [17] release 1.1 built by make -j3 signoff from a clean checkout into an empty folder in 6 h 39 min; SIGNOFF PASS for both loads (lock not applicable there), every own check passing, the final DEF byte-identical to the release's.
 [18] router markers after its eighth pass; the run was stopped with the session during the ninth pass, which had 17 markers left at 80% of its tiles, 5 h 6 min into the route.
 [19] router markers after its fifth pass (2 h 53 min); stopped at the start of the sixth, most markers on the split-point root nets, whose non-default rule d84441b takes off.
-[20] the third layout run of the mended RTL (flow d84441b and 41de7a7); SIGNOFF OPEN for both loads, size the only check not passed (its pending row), every own check passing; hold is the worst of every mode, capture at FF.
+[20] the third layout run of the mended RTL (flow d84441b and 41de7a7); SIGNOFF OPEN for both loads, size the only check not passed (its pending row), every own check passing; hold is the worst of every mode, capture at FF; release 1.2 (`Release 1.2`_).
 
 Records that belong to no single row: `scan_enable held low`_ (the case in
 func, its path reports and the buffer tree) and `Worst paths dee010a`_ (each
