@@ -10,7 +10,7 @@ copies, one per channel.
 
 ![final block of the mended RTL (flow d84441b; the swap ECO changes cells' flavours, not the picture)](runs/6_final_d84441b.png)
 
-**Release 1.2** is tag `v1.2`, named under *Release*
+**Release 1.2** is commit 1c75303 (tag `v1.2`), named under *Release*
 below. It mends two port bugs of release 1.1 (RTL 7f0b888): `stage_out_tvalid`
 stayed high up to a cycle after `core_rst_n` fell, and `STATUS[4]` and
 `[5]` went on reporting the previous BIST while a second one ran. Two bench
@@ -116,7 +116,7 @@ outlives the checkout is reused.
 
 ## Release
 
-Release 1.2 is tag `v1.2`, the mended RTL of 7f0b888
+Release 1.2 is commit 1c75303 (tag `v1.2`), the mended RTL of 7f0b888
 on the third layout run (flow d84441b and 41de7a7). Its figures are those
 of the sign-off at 9b3f32c: SIGNOFF OPEN for both loads, size the one open
 check, on its pending row, and every own check passing
