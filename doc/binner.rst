@@ -27,7 +27,8 @@ The ports below are internal to ``shofar_smd`` and all on ``core_clk``.
 port                     dir    use
 =======================  =====  ==================================================
 ``record_in_*``          both   the block's input stream, ``tready`` from
-                                registers only
+                                registers only and forced low by the core
+                                reset
 ``stage_out_*``          both   the block's staging stream, every output from a
                                 register, ``tvalid`` also forced low by the
                                 core reset
