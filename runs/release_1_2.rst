@@ -29,9 +29,26 @@ sign-off every stage stamp matched the checkout's content, so ``make -j3
 signoff`` ran only the two loads and the own checks. A rebuild from a
 clean checkout of 16a9cd3, whose flow files are this release's, into an
 empty folder was started at 01:34 (synthesis alone until the release runs
-had ended, then ``make -j3 signoff`` from 02:33). Its synthesized netlist
-is byte-identical to this layout's; the later stages had not ended when
-this record was written. The rebuild of release 1.1 reproduced its final
+had ended, then ``make -j3 signoff`` from 02:33). Compared with this
+layout's build folder by ``cmp``:
+
+- the synthesized netlist and the floorplan, scan, stitched placement and
+  tree databases (``1_synth.v``, ``2_floorplan.odb``, ``2_scan.odb``,
+  ``3_stitch.odb``, ``4_1_cts.odb``, ``4_cts.odb``) are byte-identical,
+- the global route's guides (``5_1_route.guide``) are byte-identical, and
+  its mode passes print the same slack lines, but its databases
+  (``5_1_1_grt.odb``, ``5_1_grt.odb``) are 20 bytes longer. At the first
+  difference, 211 kB into the file, two consecutive lists of object
+  numbers split the same 14 objects as 6 and 8 in the rebuild and as 8 and
+  6 in this layout. What the lists hold was not traced,
+- ``3_place.odb`` of this layout's folder differs from the rebuild's, while
+  the stitched database made from it is identical. The folder's copy is
+  the older file (07:54 on the day of the layout), and what rewrote it was
+  not traced.
+
+The detailed route and the later stages had not ended when this record
+was written, so whether the rebuild reproduces the final layout is not
+known. The rebuild of release 1.1 reproduced its final
 DEF byte for byte (`Clean rebuild`_), but that is not a measurement for
 this release.
 

@@ -126,9 +126,11 @@ this layout were built in one build folder, whose stamps matched the
 checkout's content at the sign-off. `signoff run --release` fails on both
 loads with size as its one failed check, since the release bars allow
 nothing open. A rebuild from a clean checkout of 16a9cd3, whose flow files
-are the release's, into an empty folder was started after the sign-off; its
-synthesized netlist is byte-identical to this layout's, and the rest had
-not ended when this was written.
+are the release's, into an empty folder was started after the sign-off.
+Its databases are byte-identical to this layout's up to the clock tree, and
+its global route gives the same guides and slack with a database that
+differs in 20 bytes of one internal table. Its detailed route had not ended
+when this was written (`runs/release_1_2.rst`).
 
 Release 1.1 is commit abbf0b0 (tag `v1.1`). Its figures are those of the
 sign-off at c56019a (`runs/release_1_1.rst`): SIGNOFF PASS for both loads,
